@@ -137,8 +137,8 @@ The target slice is ``in_origin[1:0]``. Each slice has ``CREDIT_LIMIT`` credits 
 slice for the merge, which is before its ``cm_last`` transfer. Seen at the ports, a packet is
 therefore NACKed for lack of a credit only while at least ``CREDIT_LIMIT`` credited packets of its
 slice have been admitted and not yet committed, and the credited packets of one slice that have
-been admitted and not yet committed never number more than ``CREDIT_LIMIT + 5`` (the merge holds
-at most five beats of one slice).
+been admitted and not yet committed never number more than ``CREDIT_LIMIT + 7`` (the slice's
+commit register and the merge hold at most seven beats of one slice).
 
 Commit order
 ------------
@@ -168,7 +168,7 @@ An early commit leaves within 10 cycles: ``cm_valid`` rises with its first beat 
 edges of ``clk`` after the edge that accepted its header, when ``cm_ready`` is high and no other
 packet is leaving the commit stream or waiting for it.
 
-A slice holds 32 parked packets (``ENTRIES``). When a packet must park and its slice has no free
+A slice holds 24 parked packets (``ENTRIES``). When a packet must park and its slice has no free
 entry, the slice stops taking packets until one leaves, and ``in_ready`` falls once the buffer
 after admission fills. No admitted packet is ever dropped.
 
@@ -270,8 +270,8 @@ Every access gets an OKAY response. Unmapped addresses read as zero and ignore w
    * - 0x008
      - ``CONFIG``
      - RW
-     - 32
-     - Bits 5 to 0 ``CREDIT_LIMIT``: credits of each slice. Values above 32 act as 32, and 0 admits
+     - 24
+     - Bits 5 to 0 ``CREDIT_LIMIT``: credits of each slice. Values above 24 act as 24, and 0 admits
        no packet whose predecessor has not passed. Held in the register domain.
    * - 0x010
      - ``ARRIVALS``
@@ -386,6 +386,8 @@ Writing ``CTRL.BIST_START`` first waits until the commit packet in progress, if 
 It then does what a core reset does (``CTRL.OPEN`` cleared, ``STATUS.CORE_RESET`` set, every parked
 packet, buffered beat and commit discarded, ``in_ready`` low), without clearing the counters. All
 twelve macros are then tested at once with a march test, each by its own engine. ``STATUS.BIST_BUSY``
-is high until the slowest engine ends, after which the window table is initialized as after a
-core reset and ``STATUS.BIST_DONE``, ``BIST_FAIL`` and ``BIST_MAP`` show the result. A BIST start
-while one is running is ignored. The whole run takes about 23,000 cycles.
+is high until the slowest engine ends. In the cycle that it falls, ``STATUS.BIST_DONE``,
+``BIST_FAIL`` and ``BIST_MAP`` take the result and ``STATUS.INIT`` rises, and the window table is
+initialized as after a core reset. Software must wait for ``INIT`` to fall before it writes
+``CTRL.OPEN``, because writes to ``CTRL`` are ignored from the BIST start until the initialization
+ends. ``STALLS`` does not count during that time. The whole run takes about 23,000 cycles.
