@@ -1,8 +1,111 @@
 Accumulate reorder buffer
 =========================
 
-.. This file is being written. The sections below fix the partition boundary that the top and the
-   slice are built against.
+The block receives the remote accumulates of one 400 Gb/s NIC port after adaptive routing has
+reordered them, and releases them to the host atomic unit so that accumulates of one origin whose
+ranges overlap land in origin order. An accumulate that overlaps nothing older, and whose
+predecessor has arrived, is released at once. It is built in ASAP7 at 853 ps (1.171875 GHz) and is
+placed twice per die. What is seen at its ports and registers is specified in :doc:`interface`.
+This document is the plan of the implementation: levels, clocks, data flow and sizes. The units
+are described in :doc:`top`, :doc:`slice` and :doc:`merge`, the floorplans in :doc:`floorplan`
+and :doc:`floorplan_top`, and the constraints in :doc:`constraints`.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   top
+   slice
+   merge
+   floorplan
+   floorplan_top
+   constraints
+   models
+   verification
+   design_review
+   integration
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Macros
+   * - Partition
+     - ``rob_slice``
+     - four times, orientation R0, in a 2 x 2 array
+     - two fakeram7_64x256 (the payload of the parked entries)
+   * - Top
+     - ``rob_top``
+     - once
+     - four fakeram7_2048x39 (the window table)
+
+The top's own logic lies in a west strip (ingress, window table, admission, steering, NACK,
+registers, BIST control) and an east strip (the merge and the commit pins). Data flows from west
+to east through the slice array.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 853 ps
+     - The core: every slice and most of the top.
+   * - ``reg_clk``
+     - 1,706 ps
+     - The AXI4-Lite register block.
+
+``reg_clk`` is ``clk`` divided by two outside the block, with rising edges aligned at the ports.
+The two clocks are timed as one synchronous pair, so signals cross between them directly, with no
+synchronizer. A level in the ``reg_clk`` domain is seen by ``clk`` logic for two cycles, so a
+register write reaches the core as a level that the core turns into one pulse by edge detection.
+An event of the core that the register block must see is held for at least two ``clk`` cycles.
+
+The timing modes are ``func``, ``shift`` (both clocks at 5 ns with ``scan_en`` high) and ``bist``
+(as ``func``, with the select register ``bist_active`` of every macro wrapper held at 1). Every
+flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset.
+
+Data flow and latency
+---------------------
+
+A header accepted at edge 0 is read from the window table at edge 1, classified at edge 2 and
+recorded at edge 3, where admission is decided. The steering register sends it on its row bus at
+edge 4. The slice takes it at edge 5, decides between commit and park at edge 6 and drives its
+commit bus at edge 7. The merge takes the beat at edge 8 and drives ``cm_*`` at edge 9, one cycle
+inside the 10 that an early commit is allowed. The payload waits once, in the buffer after
+admission, while its header passes the window stages. :doc:`top` gives the stage contents.
+
+Sizes
+-----
+
+The number of parked entries of a slice, ``ENTRIES``, was set from the first synthesis of the slice
+to come nearest the planned 26,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENTRIES``
+     - Slice cells at the first synthesis
+     - Registers
+   * - 32
+     - 32,960
+     - 12,661
+   * - 24 (chosen)
+     - 27,084
+     - 10,723
+
+The merge holds ``MERGE_DEPTH`` beats for each slice. A beat's credit returns to its slice four
+cycles after the slice sent it, and a two-beat packet needs one credit more, so five slots keep one
+slice at one beat a cycle (:doc:`merge`).
 
 Partition boundary
 ------------------
@@ -183,84 +286,13 @@ Flow control across the boundary:
 - Admission credits. The top keeps a count of credited entries in use for each slice. It raises
   the count when it admits a credited packet and lowers it on each ``ret_credit`` pulse.
 
-Top units
----------
 
-The merge, the register block and the counters are separate units of the top with these ports.
+Power
+-----
 
-.. code-block:: systemverilog
-
-   module rob_merge import rob_pkg::*; (
-     input  logic clk,
-     input  logic rst_n,                                   // core reset or BIST flush, synchronous, active low
-     input  logic test_mode,                               // opens the slots' clock gates
-     input  logic [3:0] slice_valid,                        // slice k's commit bus, straight from its cmt_* pins
-     input  logic [3:0] slice_first,
-     input  logic [3:0] slice_last,
-     input  logic [3:0] slice_drained,
-     input  logic [3:0][DATA_BITS-1:0] slice_data,
-     input  logic [3:0][ORIGIN_BITS-1:0] slice_origin,
-     input  logic [3:0][SEQ_BITS-1:0] slice_seq,
-     input  logic [3:0][SEQ_BITS-1:0] slice_pred,
-     input  logic [3:0] slice_pred_valid,
-     input  logic [3:0][LINE_BITS-1:0] slice_line,
-     input  logic [3:0][MASK_BITS-1:0] slice_mask,
-     input  logic [3:0][OPCODE_BITS-1:0] slice_opcode,
-     output logic [3:0] slice_credit,                       // from a register: one pulse per beat that left slice k's input buffer
-     input  logic stop,                                     // start no new packet on cm_
-     output logic idle,                                     // cm_valid low and no packet part-way out
-     output logic cm_valid,
-     input  logic cm_ready,
-     output logic cm_first,
-     output logic cm_last,
-     output logic [DATA_BITS-1:0] cm_data,
-     output logic [ORIGIN_BITS-1:0] cm_origin,
-     output logic [SEQ_BITS-1:0] cm_seq,
-     output logic [SEQ_BITS-1:0] cm_pred,
-     output logic cm_pred_valid,
-     output logic [LINE_BITS-1:0] cm_line,
-     output logic [MASK_BITS-1:0] cm_mask,
-     output logic [OPCODE_BITS-1:0] cm_opcode,
-     output logic evt_early_commit,                         // one pulse when the last beat of a packet that was not drained transfers
-     output logic evt_drain                                 // the same for a drained packet
-   );
-
-   module rob_regs (
-     input  logic reg_clk,
-     input  logic reg_rst_n,
-     // the top's axil_* ports, widths as doc/interface.rst
-     input  logic axil_awvalid, output logic axil_awready, input logic [11:0] axil_awaddr,
-     input  logic axil_wvalid, output logic axil_wready, input logic [31:0] axil_wdata, input logic [3:0] axil_wstrb,
-     output logic axil_bvalid, input logic axil_bready, output logic [1:0] axil_bresp,
-     input  logic axil_arvalid, output logic axil_arready, input logic [11:0] axil_araddr,
-     output logic axil_rvalid, input logic axil_rready, output logic [31:0] axil_rdata, output logic [1:0] axil_rresp,
-     output logic ctrl_write,                               // reg_clk register: high for exactly one reg_clk cycle per accepted CTRL write
-     output logic [2:0] ctrl_wdata,                         // CTRL bits 2..0 of that write, held with ctrl_write
-     output logic [5:0] credit_limit,                       // CONFIG.CREDIT_LIMIT, a reg_clk register, reset value 32
-     input  logic core_reset,                               // clk-domain register: high for at least two clk cycles for each core reset or BIST start
-     input  logic status_init,
-     input  logic status_bist_busy,
-     input  logic status_bist_done,
-     input  logic status_bist_fail,
-     input  logic [11:0] status_bist_map,
-     input  logic ctrl_open,
-     input  logic [9*32-1:0] counters                       // clk-domain registers; counter n (address 0x010 + 4n) at [32n+31:32n]
-   );
-
-   module rob_counters (
-     input  logic clk,
-     input  logic rst_n,                                    // the core reset alone (not the BIST flush): counters survive BIST
-     input  logic clear,                                    // one clk pulse per COUNT_CLEAR write
-     input  logic evt_arrival,
-     input  logic evt_early_commit,
-     input  logic [3:0] evt_park,                           // one bit per slice, several can pulse together
-     input  logic evt_drain,
-     input  logic evt_nack_window,
-     input  logic evt_nack_credit,
-     input  logic evt_duplicate,
-     input  logic evt_stall,
-     input  logic evt_discard,
-     output logic [9*32-1:0] counters                       // order: ARRIVALS, EARLY_COMMITS, PARKS, DRAINS, NACK_WINDOW, NACK_CREDIT, DUPLICATES, STALLS, DISCARDS
-   );
-
-clk and reg_clk are one synchronous pair: reg_clk = clk / 2 with rising edges aligned, so signals cross between them directly, with no synchronizer, and are timed as ordinary paths. A reg_clk-domain level is seen by clk-domain logic for two clk cycles, so clk-domain logic turns `ctrl_write` into a single pulse by edge detection (that is done in rob_core_ctrl, owned by the top's engineer). A clk-domain event that the reg_clk domain must see is held for at least two clk cycles.
+The static IR-drop limit is 3% of the supply per rail at 1.25 times the peak workload's power.
+Drop is linear in current, so this is 2.4% at the simulated power, shared as 1.6% for the top's
+grid and 0.8% inside a slice, since the two add. In the block, current enters a slice's M6 straps
+only where the top's M7 straps cross them, so the slice's own IR analysis is fed at those crossing
+points. The SRAM models carry no power, so 4 mW is counted for each fakeram7_64x256 and 3 mW for
+each fakeram7_2048x39.

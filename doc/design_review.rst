@@ -1,0 +1,165 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements alone, and every finding is a case
+that fails under the plan as it stood. The plan and the specification were corrected for each one.
+The last column names the testbench run (``+test=NAME``), model or flow run that covers it.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A predecessor 8,192 or more back (sequence 10,000 with predecessor 0 at edge 10,000) was read
+       as not passed, parked for ever, and every later arrival of the origin was NACKed.
+     - high
+     - The predecessor has not passed exactly when ``(pred - edge) mod 2^14 < (seq - edge) mod 2^14``,
+       with the edge before the update.
+     - ``wrap``, model unit tests
+   * - R2
+     - A false signature match on a full slice: 32 entries of one origin wait for sequence 0, a
+       packet with no predecessor matches their signature, must park, finds no entry, and holds the
+       input in front of sequence 0.
+     - high
+     - A packet is blocked only by entries of its origin at or below its own predecessor, and never
+       when it names none.
+     - ``exhaustion``, ``ordering`` model
+   * - R3
+     - Credits drift upwards when an uncredited entry parked behind a credited one also returns a
+       credit, until a burst over-admits.
+     - high
+     - Entries carry a credited bit, and only credited entries return a credit. A slice that must
+       park with no free entry holds its input.
+     - ``exhaustion``, ``ordering`` model
+   * - R4
+     - A woken entry overtakes the packet that woke it, because the waker waits behind another packet
+       or the edge is applied before the waker parks.
+     - high
+     - The edge is applied in the arrival's own decision cycle, decided packets leave in decision
+       order, and drains pause decisions rather than reorder them.
+     - ``backpressure``, ``pipeline`` model
+   * - R5
+     - Header A at cycle 0 and header B at cycle 3 both need the window table's port at edge 4.
+     - high
+     - Headers are accepted only in the read-slot parity, and writes fall on the other parity.
+     - ``spacing``, ``pipeline`` model
+   * - R6
+     - Beats already past ``in_ready`` are lost when a slice holds its input, because the window
+       stages cannot stall.
+     - medium
+     - A buffer after admission holds every accepted beat, and ``in_ready`` follows its fill level.
+     - ``backpressure``, ``exhaustion``
+   * - R7
+     - A core reset zeroes every edge while origins keep counting, so later packets are taken as
+       duplicates or NACKed for ever.
+     - high
+     - A core reset is a connection reset for every origin, stated as an integration rule, with a
+       sticky status bit.
+     - ``core_reset``
+   * - R8
+     - A core reset between two beats turns the second beat into a header, and leaves the commit
+       port part-way through a packet.
+     - medium
+     - ``in_first`` and ``cm_first`` frame packets, and the ingress discards beats until a first
+       beat after a core reset.
+     - ``core_reset``
+   * - R9
+     - BIST overwrites the payload of parked entries and the window table.
+     - medium
+     - Starting BIST does what a core reset does, and BIST ends with the table initialization.
+     - ``bist``
+   * - R10
+     - A 100 x 100 um slice starts at 67% utilization once the scan flops and the macros' halos are
+       counted.
+     - high
+     - The slice is sized from its first synthesis.
+     - Floorplan check in CI
+   * - R11
+     - A gated branch on a port register adds 30 to 45 ps against the 43 ps limit on port
+       registers' clock arrival.
+     - high
+     - Port registers use load enables or one gate for each port group.
+     - Sign-off clocks check (not yet run)
+   * - R12
+     - The slice's IR check fed at every M6 pin misses about 1% of drop that arises between the
+       top's M7 crossings.
+     - medium
+     - The slice's IR check is fed at the M7 crossing points.
+     - Slice IR run (not yet run)
+   * - R13
+     - Five 632-bit window stages and the merge buffers put the top at 25,000 to 30,000 cells.
+     - medium
+     - The payload is held once, in the buffer after admission, and the top is counted at its first
+       synthesis.
+     - First synthesis
+   * - R14
+     - A 106 um row pitch puts one row of slices off the M4 and M6 tracks.
+     - low
+     - Slice origins, pitch and pins lie on the 0.192 um grid, and slice heights step by 8.64 um.
+     - Floorplan check in CI
+
+Findings of the second reading
+------------------------------
+
+A second reading of the plan and the requirements, with nothing run, gave five more cases. Each has
+a directed testbench case that runs on the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Edge 10,000. Packet 10,001 (predecessor 10,000) parks. Packet 10,000 then arrives for the
+       same words with predecessor 1,000. Tested as "at or below its own predecessor" modulo
+       2^14, parked entry 10,001 counts as older than 1,000, so 10,000 parks behind it and each
+       blocks the other for ever.
+     - high
+     - Ages are measured back from the blocked packet: an entry blocks it only when
+       ``(seq - entry) mod 2^14`` lies between ``(seq - pred) mod 2^14`` and 8,191. The same rule
+       fills the dependency matrix.
+     - ``wrap``, model unit test
+   * - S2
+     - A parked two-beat packet becomes eligible when its blocker drains while its second beat has
+       not yet arrived (``in_valid`` low between beats), and drains a stale second word.
+     - high
+     - The top passes a packet to its slice only once all its beats are in the buffer after
+       admission, and then in consecutive cycles. A slice entry is also eligible only once all its
+       beats are written.
+     - ``backpressure``
+   * - S3
+     - After a core reset ``in_ready`` rises by itself, and packets that the transport sent before
+       the reset are accepted at edge 0 and later taken for duplicates of the restarted origin's
+       new packets.
+     - high
+     - After a core reset or BIST, the ingress accepts and discards whole packets until
+       ``CTRL.OPEN`` is written. The transport flushes its old packets before that write.
+     - ``core_reset``, ``bist``
+   * - S4
+     - One origin sends two-beat packets to one line at one packet every three cycles with one
+       swapped pair. Every later packet parks behind the one before it, each costing four cycles
+       of the payload port, and the slice stays at 75% of line rate.
+     - medium
+     - An eligible entry drains ahead of new decisions at packet boundaries, so the swapped packet
+       leaves at once and later packets commit directly.
+     - ``swap``
+   * - S5
+     - A core reset or BIST start cuts a commit after its first beat, and it is not defined whether
+       the packet counts as committed. BIST also withdrew ``cm_valid`` before ``cm_ready``.
+     - medium
+     - A packet is committed only when its ``cm_last`` beat transfers, and the atomic unit drops an
+       unfinished packet at the next ``cm_first``. BIST waits until the packet in progress has
+       completed.
+     - ``core_reset``, ``bist``
