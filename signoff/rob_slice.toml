@@ -1,0 +1,41 @@
+include = "signoff/rob_slice.limits.toml"
+design = "designs/rob_slice.json"
+
+[files]
+synth = "build/synth/rob_slice/synth.v"
+def = "build/rob_slice/final.def"
+gds = "build/rob_slice/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rob_slice.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in the scan flops after the floorplan and stitches the chains by location"
+
+[[allow]]
+what = "constant_output"
+names = ["arr_fwd_valid[1]", "cmt_credit_fwd[1]"]
+reason = "the pass-through shifts the two-slice valid and credit buses by one place and fills the top bit with 0"
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2

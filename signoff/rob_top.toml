@@ -1,0 +1,92 @@
+include = "signoff/rob_top.limits.toml"
+design = "designs/rob_top.json"
+related_clocks = [["clk", "reg_clk"]]
+
+[files]
+synth = "build/synth/rob_top/synth.v"
+def = "build/rob_top/final.def"
+gds = "build/rob_top/final.gds"
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "rob_slice"
+lef = "build/rob_top/slice_views/rob_slice.lef"
+gds = "build/rob_slice/final.gds"
+lib = { slow = "build/rob_top/slice_views/rob_slice_slow.lib", typical = "build/rob_top/slice_views/rob_slice_typical.lib", fast = "build/rob_top/slice_views/rob_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rob_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in the scan flops after the floorplan and stitches the chains by location"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "reg_rst_n"
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.341]
+output_ns = [0.0, 0.341]
+
+[[timing.port]]
+name = "cm_*"
+modes = ["shift"]
+input_ns = [0.0, 0.427]
+output_ns = [0.0, 0.427]
+
+[[timing.port]]
+name = "nack_*"
+modes = ["shift"]
+output_ns = [0.0, 0.384]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.768]
+output_ns = [0.0, 0.768]
