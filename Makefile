@@ -16,3 +16,39 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/equiv.mk
+
+# continuous integration: every step runs, and the tally closes the log
+CI_DIR = $(BUILD)/ci
+CI_JOBS ?= 8
+CI_STEPS = model-test ci-function-top ci-function-slice slice-place slice-check ci-equiv-slice ci-early-slice ci-early-top
+
+.PHONY: ci ci-function-top ci-function-slice ci-equiv-slice ci-early-slice ci-early-top
+
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; tail -n 40 $(CI_DIR)/$$step.log; \
+	  fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function-top:
+	signoff run signoff/rob_top.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/top-function
+
+ci-function-slice:
+	signoff run signoff/rob_slice.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_DIR)/slice-function
+
+ci-equiv-slice: slice-place
+	$(MAKE) --no-print-directory equiv-slice NETLIST=$(BUILD)/rob_slice/2_place.v
+
+ci-early-slice: slice-place
+	signoff run signoff/rob_slice.toml -j $(CI_JOBS) --early $(BUILD)/rob_slice/2_place.def --out $(CI_DIR)/slice-early
+
+ci-early-top: synth-top
+	signoff run signoff/rob_top.toml -j $(CI_JOBS) --early $(BUILD)/synth/rob_top/synth.v --out $(CI_DIR)/top-early
