@@ -129,7 +129,11 @@ origin.
      - The predecessor has passed. The packet is recorded and admitted without a credit.
 
 Recording sets bit ``d``, then advances the edge over every set bit at its bottom and shifts the
-bitmap by the same amount. The headers of one origin are classified in the order of acceptance,
+bitmap by the same amount.
+
+The duplicate test holds only within half the sequence space. The transport and the network must
+never deliver a copy of a packet after its origin's edge has moved 8,192 or more past its sequence
+number, because such a copy falls inside the window again and would be taken as new. The headers of one origin are classified in the order of acceptance,
 whatever their spacing.
 
 The target slice is ``in_origin[1:0]``. Each slice has ``CREDIT_LIMIT`` credits (register
