@@ -160,8 +160,8 @@ The line signature is the 20-bit value ``line[19:0] ^ line[39:20] ^ {3'b0, line[
 
 A packet leaves the commit stream after every packet that blocks it. An unblocked packet whose
 predecessor has passed when it is admitted leaves at once (an early commit). A blocked packet, or
-one whose predecessor has not passed, parks in its slice. A parked packet leaves after its
-predecessor has been recorded and every packet that blocks it has left. Two packets of one origin
+one whose predecessor has not passed, parks in its slice. A parked packet leaves after the
+edge has passed its predecessor and every packet that blocks it has left. Two packets of one origin
 that do not block each other may leave in either order, and packets of different origins may leave
 in any order.
 
@@ -200,7 +200,8 @@ NACK
      - Sequence number of the refused packet.
 
 Each packet beyond the window or refused for lack of a credit gives exactly one NACK, in the order
-of header acceptance, at most one every two cycles. The transport must send a NACKed packet again.
+of header acceptance, at most one every two cycles. The NACK register is loaded at the third rising
+edge of ``clk`` after the edge that accepted the header. The transport must send a NACKed packet again.
 
 Commit stream
 -------------
@@ -226,7 +227,8 @@ stream (``cm_data``, ``cm_first``, ``cm_last``, ``cm_origin``, ``cm_seq``, ``cm_
      - in
      - The atomic unit takes the offered beat.
 
-Unlike ingress, every beat of a commit packet carries the header fields. The beats of one packet
+Unlike ingress, every beat of a commit packet carries the header fields. ``cm_pred`` carries the
+``in_pred`` that was received, also when ``cm_pred_valid`` is low. The beats of one packet
 leave in consecutive transfers, without a beat of another packet between them, with the payload
 exactly as received. A packet is committed only when its ``cm_last`` beat transfers. The atomic
 unit must apply no beat of a packet before that, and must discard a packet that is followed by
@@ -360,7 +362,8 @@ Test
 Resets
 ------
 
-While ``rst_n`` is low, ``in_ready``, ``nack_valid`` and ``cm_valid`` are low, and every parked
+From the first rising edge of ``clk`` at which ``rst_n`` is low, and while it stays low,
+``in_ready``, ``nack_valid`` and ``cm_valid`` are low, and every parked
 packet, buffered beat and commit in progress is discarded. ``CTRL`` returns to 0, the counters to
 0, and ``STATUS.CORE_RESET`` is set. After ``rst_n`` rises the window table is initialized, which
 takes 2,048 cycles with ``STATUS.INIT`` high and ``in_ready`` low. Every edge and bitmap is then
