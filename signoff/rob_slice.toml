@@ -10,6 +10,11 @@ gds = "build/rob_slice/final.gds"
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
+# the top's bench tests the slice where it stands, with the window table around it
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rob_slice.sdc"]
