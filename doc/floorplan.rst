@@ -1,19 +1,20 @@
 Slice floorplan
 ===============
 
-The slice is a rectangle of 127.488 x 129.6 um with its core 0.54 um inside the die on every side.
-Arrivals enter on the west edge and commits leave on the east edge. The two payload macros stand on
-the south edge with their pins facing north into the slice, and the logic fills the rest of the core
-at a starting utilization of 56%. The same slice is placed four times in orientation R0, so every
-size below is chosen to land on the grids that the top shares with it.
+The slice is a rectangle of 107.904 x 129.6 um with its core 0.54 um inside the die on every side.
+Arrivals enter on the west edge and commits leave on the east edge. The two payload macros stand in
+the south corners with their pin edges facing each other across a channel, and the logic fills the
+rest of the core at a starting utilization of 56%. The same slice is placed four times in
+orientation R0, so every size below is chosen to land on the grids that the top shares with it.
 
 Outline
 -------
 
-The slice is sized from its synthesis, which gives 35,668 cells, of which 13,022 are flip-flops and
-40 clock gates. The flip-flops are far more than the 7,800 first estimated, because the arrival
-queue holds 4,664 bits and the dependency matrix 1,024. The floorplan works the width out from the
-netlist that it reads, so the starting utilization stays at 56% while the design changes.
+The slice is sized from its synthesis, which gives 27,903 cells with 24 entries, of which 10,729 are
+flip-flops and 32 clock gates. The flip-flops are more than the 7,800 first estimated, because the
+six slots of the arrival queue hold 3,882 of them and the 24 entries 3,576. The floorplan works the
+width out from the netlist that it reads, so the starting utilization stays at 56% while the design
+changes.
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -22,23 +23,23 @@ netlist that it reads, so the starting utilization stays at 56% while the design
      - Value
      - Source
    * - Standard-cell area after synthesis
-     - 6,077 um2
-     - 9,189 um2 less the two macros
+     - 4,841 um2
+     - 7,953 um2 less the two macros
    * - Standard-cell area at the start of placement
-     - 7,104 um2
+     - 5,700 um2
      - with each flop swapped for its scan twin (0.073 um2 more for the smallest size), taps left out
    * - Macros with their halos, inside the core
      - 3,538 um2
-     - two of 48.8 x 36.25 um, clipped by the core edges that they stand on
+     - two of 36.25 x 48.8 um, clipped by the core edges that they stand on
    * - Core area at 56%
-     - 16,223 um2
-     - 7,104 / 0.56 + 3,538
+     - 13,717 um2
+     - 5,700 / 0.56 + 3,538
    * - Core height
      - 128.52 um
      - 15 height steps of 8.64 um, less the two margins
    * - Die width
-     - 127.488 um
-     - 16,223 / 128.52 with the margins, rounded up to the 0.192 um grid
+     - 107.904 um
+     - 13,717 / 128.52 with the margins, rounded up to the 0.192 um grid
 
 The height follows from the pins. The east edge carries 1,937 pins and the west edge 1,318. M4
 offers 20.8 tracks per micron of edge and M6 15.6, so half of the tracks take the east edge's pins in
@@ -78,7 +79,7 @@ pin of its east neighbour as follows.
 
 Both edges use the same slots, which are taken evenly from the free tracks: every M6 track at least
 one track clear of an M6 strap, and every M4 track above the macros, where M4 runs clear across the
-slice. Over the macros the pins are on M6 alone. The pin plan takes 53% of the free tracks.
+slice. Over the macros the pins are on M6 alone. The pin plan takes 57% of the free tracks.
 
 .. list-table:: Bands, from south to north
    :header-rows: 1
@@ -88,47 +89,54 @@ slice. Over the macros the pins are on M6 alone. The pin plan takes 53% of the f
      - West edge
      - East edge
    * - Arrival
-     - 1.6 to 58.7 um
+     - 1.6 to 63.7 um
      - ``arr_data``, the framing and control bits, ``rst_n``, ``test_mode``, ``scan_en``,
        ``bist_start``, ``scan_in``, ``scan_out``, then the arrival header
      - the ``arr_fwd_*`` partners, ``scan_fwd``, ``scan_ret`` and the forwarded controls
    * - Commit
-     - 58.8 to 128.0 um
+     - 63.8 to 128.0 um
      - ``clk``, the returns, ``cmt_credit_fwd``, then ``cmt_fwd_in_*``, header first and data last
      - the partners, and each ``cmt_fwd_out_*`` next to its ``cmt_*``
 
 Each pass-through is one buffer that synthesis left between the two ports. It is fixed in the row of
 its input pin, at the first free site from that edge, and kept as it is by the later steps. Where a
 macro fills the row at the edge, the buffer stands in the channel between the two macros. The long
-wire then runs straight across on the pin's own layer.
+wire then runs straight across on the pin's own layer. Synthesis drives ``rst_n_fwd`` from the
+slice's own reset tree, so the floorplan gives it a buffer of its own from ``rst_n``, and the reset
+tree keeps the old net under the name ``rst_n_fwd_local``.
 
 Macros
 ------
 
-The payload macros are turned a quarter turn clockwise (R270, pins on the north edge), so that their
-pin edges face the datapath above them and neither pin edge of the slice. The west macro
-(``u_payload_high``) stands in the south-west corner of the core and the east macro
-(``u_payload_low``) in the south-east corner. Each is moved by less than one M5 pitch so that its
-pins sit on M5 tracks and are reached by straight vertical wires. The halo is 2 um at the sides and
-3 um at the pin edge, where rows are cut by the tap insertion. The 32.7 um between the macros keeps
-28.7 um of rows, which hold the pass-through buffers of the rows that the macros cover.
+The payload macros keep the kit's orientation, the west one mirrored (``u_payload_high`` in MY in
+the south-west corner of the core, ``u_payload_low`` in R0 in the south-east corner), so that both
+pin edges face the channel between them and neither pin edge of the slice. The macro pins are M4
+stubs on consecutive M4 tracks, 48 nm apart, and the router reaches them only along M4. Each macro
+is therefore raised by less than one M4 pitch (36 nm) so that an M4 track runs through the middle of
+every pin. Turned a quarter turn, the same pins would stand side by side on
+the north edge and each would need a via from M5 at 48 nm spacing, which the cut rules do not
+allow, so that orientation is not used.
 
-Because the macros block M1 to M4, only M6 crosses them. The arrival band's data pins sit over the
-macros on M6, and the M4 tracks there carry no pins.
+The halo is 3 um at the sides, which gives the pins room to fan out along M4 before they climb, and
+2 um at the top and bottom. The channel between the macros is 40.3 um wide and holds 34.3 um of
+rows, which take the pass-through buffers of the rows that the macros cover and the logic that
+writes and reads the payload.
+
+Because the macros block M1 to M4, only M5 and M6 cross them. The arrival band's data pins sit over
+the macros on M6, and the M4 tracks there carry no pins.
 
 Compare logic
 -------------
 
 The compare logic is found by query: the cells that the entry fields (``u_entries.gen_entry*fields*``)
 and the arrival queue (``u_queue.*``) both feed, and that feed the dependency and decision registers.
-These are 5,606 cells of 725 um2. They form a group without a region, so that the floorplan check
+These are 3,459 cells of 461 um2. They form a group without a region, so that the floorplan check
 finds them in the DEF. The compare logic settles in the north-east half of the slice, interleaved
 with the entry registers that feed it. On an earlier netlist of the same design, a fence around it
 with the edges left free of pins along its span cost 75 to 145 ps of setup slack after placement and
 left 23,000 to 34,000 tracks of congestion, because every entry register then had to reach into the
-fence. The pass-through buffers therefore
-stay out of the compare logic by standing at the edges, and the pass-through wires cross it on M4 and
-M6.
+fence. The pass-through buffers therefore stay out of the compare logic by standing at the edges,
+and the pass-through wires cross it on M4 and M6.
 
 Power grid
 ----------
@@ -146,11 +154,17 @@ Power grid
      - 0.018 um
      - 0.27 um
      - the cells' own supply pins
+   * - M2
+     - rails over the M1 rails
+     - 0.018 um
+     - 0.27 um
+     - joined to M1 along the rows and to M5 where the straps cross
    * - M5
      - vertical straps
      - 0.12 um
      - 4.32 um
-     - VDD and VSS 2.16 um apart, joined to M1 by stacked vias
+     - VDD and VSS 2.16 um apart, joined to M2 by stacked vias, and over the macros to their M4
+       supply stripes
    * - M6
      - horizontal straps
      - 0.288 um
@@ -158,10 +172,17 @@ Power grid
      - VDD and VSS 4.32 um apart, 2.0 um above the core edge; these are the supply pins
 
 The M6 pitch is the height step, so the straps keep the same offset from the slice edges whatever
-the number of steps. The macros' M4 supply stripes run north to south once the macros are turned, so
-they are joined to the M6 straps above them by stacked vias through M5. The grid has no M2 straps,
-because the compare logic needs the M2 tracks, and M2 straps are added only if the slice's IR drop
-check asks for them.
+the number of steps. The macros' M4 supply stripes run east to west like the M6 straps, so a grid of
+its own over each macro adds M5 straps at the core's pitch and joins them to the stripes below and
+the straps above. That grid reaches 1 um beyond the macro, short of the rows, because with the full
+halo the rail next to each macro got no via from the core straps.
+
+The M2 rails take the one M2 track of each row that lies on the rail, and no other, because the
+compare logic needs the M2 tracks. They are there because a via stack straight from the M1 rails to
+M5 ends in short M2 pads without the end cap that the design rules ask of a V1 whose corner comes
+within 30 nm of another. In the first routed layout the router's vias beside those stacks broke
+that rule (V1.S.3) 100 times in the 36 of 143 windows that the deck checked. Wider M2 straps are
+added only if the slice's IR drop check asks for them.
 
 The top owns M7, which runs north to south over the slices and crosses every M6 strap. Current
 enters a slice only at those crossings, so the slice's own drop analysis is fed there. The top's M7
@@ -178,8 +199,8 @@ Taps
 
 ``TAPCELL_ASAP7_75t_R`` stands at both ends of every row piece and between them at steps worked out
 from a distance of 25 um, offset in alternate rows. No cell is more than 25 um from a tap in its own
-row, inside the kit's limit of 30 um. The rows between the macros are 28.7 um long and get taps at
-both ends.
+row, inside the kit's limit of 30 um. The rows in the channel between the macros get taps at both
+ends and between them like the others.
 
 Scan
 ----
@@ -191,9 +212,16 @@ fanout limit of 24 during placement.
 
 After a first placement by wire length the flops are cut into four horizontal strips of equal count,
 one chain each. A chain runs east along the lower half of its strip and back west along the upper
-half, in columns of 3 um, so it begins and ends near the west edge that carries ``scan_in`` and
-``scan_out``. The last flop drives ``scan_out[k]`` through a buffer, and the tie cells that the
-netlist had there are removed. Every flop is clocked from ``clk``, so no chain mixes clocks.
+half, so it begins and ends near the west edge that carries ``scan_in`` and ``scan_out``. Each half
+is cut into tiles 20 um wide. Within a tile the chain takes the flops of one clock gate after the
+other, and the flops of one gate in columns of 3 um. A link between two gated branches meets up to
+40 ps of skew at the fast corner, and in the first layout nearly every link that missed hold by the
+margin was such a link, while links within a branch met it. Grouping by gate cut the links between
+branches from 7,400 to 620 of 10,560 for about 10 mm more scan wire (26 mm in all, measured between
+cell centres), and at the same hold margin of 10 ps it cut the hold buffers of the clock tree step
+from 6,300 to about 2,000. The last flop drives ``scan_out[k]`` through a buffer, and the
+tie cells that the netlist had there are removed. Every flop is clocked from ``clk``, so no chain
+mixes clocks.
 
 Placement
 ---------
@@ -202,6 +230,56 @@ Placement runs at the slow corner with the functional constraints: a global plac
 length, the scan stitch, a timing-driven global placement that starts from those places, design
 repair and detailed placement. The seed and the thread count are fixed, and a repeated run gives the
 same database byte for byte.
+
+Clock tree
+----------
+
+The tree is built from ``BUFx12f_ASAP7_75t_L`` alone, root and branches, with clock wires priced at
+M5's resistance, where the trunks run, rather than at the platform's average of the stack. Its skew
+is bounded at 30 ps, which keeps every register near the mean arrival at both corners, as the port
+budgets require of the port registers (5% of the period, 43 ps). The 32 clock gates stay single
+cells on the tree, and the branches behind them are balanced against the ungated registers. The
+payload macros hang on the register tree like any flop. The tree has about 445 buffers and a depth of 5
+to 7, and its latency is about 210 ps at the slow corner and 120 ps at the fast one.
+
+Once the tree stands, the constraints are read again, so that the port delays count from the mean
+clock arrival. Timing is then repaired at the slow and fast corners together, setup first and hold
+after, with a hold margin of 10 ps. Flat timing of the slice in the top reads hold 4 to 6 ps worse
+than the slice alone, and the fast corner loses about 4 ps more from the global route's estimates to
+the extracted wires. The inputs of the payload macros need 50 ps of hold, and the inputs that
+feed registers need their own hold delay, since their minimum input delay is zero from the mean
+arrival. These two take most of the hold buffers.
+
+Routing
+-------
+
+The global route runs after the tree, timing is repaired on its estimates, and the changed nets are
+routed again. Every port that switches needs a buffer of its own, while synthesis and the
+repairs wire some inputs straight into gates. Each input that meets a gate therefore gets one
+``BUFx2_ASAP7_75t_SL`` in front of those gates before the repairs, which time it and may not remove
+it, and the same step after the repairs finds any gate hung on an input since (76 inputs before, none
+after, in the current layout). Inserted only after the repairs, these buffers cost one input path
+24 ps of setup at the global route. The stage stops if
+the router's last congestion table shows any overflow, and its list of crowded gcells is kept with
+the reports. The kit's LEF carries no antenna rules and the kit has no diode
+cell, so the antenna check after global routing finds nothing to repair and would stop the flow if
+it did. Detailed routing runs from fresh guides and must end without violations.
+
+Fill and layout
+---------------
+
+Every gap in the rows is filled with ``FILLER`` and ``FILLERxp5`` cells of all three threshold
+flavours, because a gap takes the implant of the cells beside it. Decap cells are not used after
+routing, since their metal can break spacing to the wires. The supplies are connected again, and
+the final database, DEF and netlist are written before the parasitics are extracted, because
+extraction drops the router's patches. Timing is then reported at both corners on the extracted
+wires.
+
+The GDS is streamed from the final DEF with KLayout. Every cell takes its layout from the kit's GDS
+of its flavour, and every via and wire from the DEF with the platform's layer map. The LEF paths are
+given in full, because the technology file would look for them beside the DEF and lose the vias
+with only a warning. The kit has no layout for the payload macros, so they stay empty cells, which
+sign-off treats as black boxes.
 
 Checks
 ------
@@ -218,7 +296,8 @@ The floorplan check reads the floorplan and placed DEF files and the flow settin
    * - Starting utilization
      - 56% within one point, scan flops in, taps out, over the core less the macros and halos
    * - Macros
-     - inside the core and fixed, pins facing into the slice and on M5 tracks, halos free of cells
+     - inside the core and fixed, pins facing the channel between them and on M4 tracks, halos free
+       of cells
    * - Pins
      - on the edge that the specification names, on M4 or M6 tracks, pairs at one height and layer,
        at most 55% of the east edge's tracks
@@ -228,4 +307,4 @@ The floorplan check reads the floorplan and placed DEF files and the flow settin
      - four chains from ``scan_in[k]`` to ``scan_out[k]`` holding every scan flop once, lengths within
        four flops, every scan enable from ``scan_en`` through buffers or inverter pairs, one clock
    * - Layers
-     - routing up to M6, supply pins on M6, grid wires on M1, M5 and M6 only
+     - routing up to M6, supply pins on M6, grid wires on M1, M2, M5 and M6 only

@@ -1,4 +1,5 @@
-proc read_kit {corner macros} {
+# one scene for each corner given (SS, FF or TT), named by its role where there are several
+proc read_kit {corners macros} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
@@ -8,13 +9,25 @@ proc read_kit {corner macros} {
     read_lef $platform/lef/$macro.lef
   }
 
-  foreach vt {RVT LVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
-      read_liberty $lib
-    }
+  set roles {SS slow FF fast TT typical}
+  if {[llength $corners] > 1} {
+    define_corners {*}[lmap corner $corners {dict get $roles $corner}]
   }
-  foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
+  foreach corner $corners {
+    set scene {}
+    if {[llength $corners] > 1} {
+      set scene [list -corner [dict get $roles $corner]]
+    }
+    # the kit's dated sets only, since the fast corner ships a second copy of one file
+    foreach vt {RVT LVT SLVT} {
+      foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        read_liberty {*}$scene [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
+      }
+    }
+    # the macros have one typical view, which serves every corner
+    foreach macro $macros {
+      read_liberty {*}$scene $platform/lib/NLDM/$macro.lib
+    }
   }
 }
 
@@ -87,24 +100,56 @@ proc standard_cell_area {} {
   return $area
 }
 
+# name and handle of each timing scene; some timers list the scenes by name and others as handles
+proc timing_scenes {} {
+  set found {}
+  foreach scene [sta::scenes] {
+    if {![string match *_p_Scene $scene]} {
+      lappend found $scene [sta::find_scene $scene]
+    } else {
+      lappend found [$scene name] $scene
+    }
+  }
+  return $found
+}
+
 proc report_stage {stage} {
   set report $::env(REPORTS_DIR)/$stage.rpt
   report_worst_slack -max > $report
-  report_tns >> $report
+  report_tns -max >> $report
+  report_worst_slack -min >> $report
+  report_tns -min >> $report
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   report_design_area >> $report
-  puts "$stage: worst setup slack [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps"
+
+  foreach {name scene} [timing_scenes] {
+    set figures {}
+    foreach side {max min} {
+      lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    }
+    puts [format "$stage $name: setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" {*}$figures]
+  }
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      incr cells
+    }
+  }
+  puts [format "$stage: %d cells of %.1f um2, taps and fill left out" $cells [standard_cell_area]]
 }
 
-# the router writes the report only where it leaves congestion
+# Gcells over capacity, from the router's list. The router writes the list only where it leaves
+# overflow, so the make rule takes the total from the router's own table as well.
 proc report_congestion {report} {
-  set edges 0
-  set overflow 0
   if {![file exists $report]} {
-    puts "congestion: 0 gcell edges over capacity, no congestion report written"
+    puts "congestion: no gcell list written"
     return
   }
+  set edges 0
+  set overflow 0
   set file [open $report]
   while {[gets $file line] >= 0} {
     if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
@@ -114,4 +159,55 @@ proc report_congestion {report} {
   }
   close $file
   puts "congestion: $edges gcell edges over capacity, $overflow tracks short in all"
+}
+
+# Once the tree stands, port delays count from the registers' mean clock arrival, which the
+# constraints look up as they are read. They are read over the wire estimates, so that the reference
+# register is chosen on real latencies, and the estimates are made again for the loads they set.
+proc read_constraints_after_tree {estimate} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  {*}$estimate
+  read_sdc $::env(SDC_FILE)
+  {*}$estimate
+}
+
+proc report_clock_tree {stage} {
+  set report [open $::env(REPORTS_DIR)/${stage}_clock.rpt w]
+  foreach {name scene} [timing_scenes] {
+    with_output_to_variable latency [list report_clock_latency -scenes $name]
+    with_output_to_variable skew [list report_clock_skew -scenes $name]
+    puts $report "$name\n$latency\n$skew"
+    if {![regexp {(\S+)\s+(\S+) latency\s+(\S+) skew} $latency -> early late spread]} {
+      error "no clock latency in the report of $name"
+    }
+    puts "$stage $name: clock latency $early to $late ps at the registers, a spread of $spread ps with derates"
+  }
+  close $report
+}
+
+proc buffer_input_gates {buffer_cell} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [llength [get_clocks -quiet [$bterm getName]]] > 0} {
+      continue
+    }
+    set gates {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isCore] || [regexp {^(BUF|INV|HB)} [$master getName]] || [$master findMTerm CLK] ne "NULL"} {
+        continue
+      }
+      lappend gates [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {[llength $gates] > 0} {
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $gates -buffer_name port_buffer -net_name port_net]
+      set_dont_touch $buffer
+      incr count
+    }
+  }
+  puts "port buffers: $count inputs meet gates"
 }

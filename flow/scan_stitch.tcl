@@ -28,6 +28,27 @@ proc clock_root {iterm} {
   return {}
 }
 
+# the clock gate that a flop hangs on, or the clock port for an ungated one
+proc clock_domain {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} {
+      return [expr {$driver eq "" ? {} : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
 # buffers and tie cells that drove the scan outputs before stitching
 proc remove_dangling {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -58,7 +79,7 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is not placed"
   }
   set box [$inst getBBox]
-  lappend flops [list $inst [$box xCenter] [$box yCenter]]
+  lappend flops [list $inst [$box xCenter] [$box yCenter] [clock_domain [$inst findITerm CLK]]]
   dict incr roots [clock_root [$inst findITerm CLK]]
 }
 if {[dict size $roots] != 1 || [dict keys $roots] eq ""} {
@@ -66,7 +87,11 @@ if {[dict size $roots] != 1 || [dict keys $roots] eq ""} {
 }
 
 # chains in horizontal strips of equal length, each out along its lower half and back along its upper half
+# Within each tile of the strip the chain takes one clock gate's flops after the other. A link from one
+# gated branch to another meets up to 40 ps of skew at the fast corner, and nearly every link that
+# missed hold by the margin did so, while links within a branch kept their hold.
 set bin [dbu 3.0]
+set tile [dbu $scan_tile]
 set flops [lsort -integer -index 2 $flops]
 set per_chain [expr {int(ceil([llength $flops] / double($scan_chains)))}]
 
@@ -77,12 +102,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach part [list [lrange $strip 0 $half-1] [lrange $strip $half end]] direction {1 -1} {
     set keyed {}
     foreach flop $part {
-      lassign $flop inst x y
+      lassign $flop inst x y domain
       set column [expr {$direction * ($x / $bin)}]
       set rise [expr {($x / $bin) % 2 == 0 ? $y : -$y}]
-      lappend keyed [list $inst $column $rise]
+      lappend keyed [list $inst $column $rise [expr {$direction * ($x / $tile)}] $domain]
     }
-    foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -index 4 $keyed]
+    foreach flop [lsort -integer -index 3 $keyed] {
       lappend order [lindex $flop 0]
     }
   }

@@ -331,7 +331,7 @@ def check_placed(results, design, cells, settings, core):
     results.check("placed", not unplaced, f"{len(unplaced)} cells without a place" +
                   (f", such as {unplaced[0]}" if unplaced else "") + f"; {area:.1f} um2 of cells after placement")
 
-    # macros: inside the core, fixed, pin edge facing into the slice and neither pin edge
+    # macros: inside the core, fixed, pin edge facing the channel between them and neither pin edge
     macros = []
     for name, component in design["components"].items():
         cell = cells[component["master"]]
@@ -348,18 +348,18 @@ def check_placed(results, design, cells, settings, core):
         gaps = {"west": min(p[0] for p in signal), "east": w - max(p[0] for p in signal),
                 "south": min(p[1] for p in signal), "north": h - max(p[1] for p in signal)}
         facing = min(gaps, key=gaps.get)
-        inward = "north" if box[1] - core[1] < core[3] - box[3] else "south"
+        inward = "east" if box[0] - core[0] < core[2] - box[2] else "west"
         results.check(f"macro {name}", facing == inward and component["status"] in ("FIXED", "FIRM")
                       and box[0] >= core[0] - 1e-6 and box[2] <= core[2] + 1e-6
                       and box[1] >= core[1] - 1e-6 and box[3] <= core[3] + 1e-6,
-                      f"{component['orient']}, pins face {facing} (into the slice: {inward}), {component['status']}, "
+                      f"{component['orient']}, pins face {facing} (toward the channel: {inward}), {component['status']}, "
                       f"at ({box[0]:.3f}, {box[1]:.3f})")
         del pins
-        m5 = design["tracks"].get(("M5", "X"))
-        pin_x = [component["x"] + oriented(((r[0] + r[2]) / 2, (r[1] + r[3]) / 2), cell["size"], component["orient"])[0]
+        m4 = design["tracks"].get(("M4", "Y"))
+        pin_y = [component["y"] + oriented(((r[0] + r[2]) / 2, (r[1] + r[3]) / 2), cell["size"], component["orient"])[1]
                  for pin, rects in cell["pins"].items() if pin not in ("VDD", "VSS") for r in rects]
-        results.check(f"macro {name} pins on M5 tracks", m5 is not None and all(on_grid(x, m5[1], m5[0]) for x in pin_x),
-                      f"{len(pin_x)} pins" + (f", M5 tracks at {m5[0]} + k {m5[1]} um" if m5 else ", no M5 tracks"))
+        results.check(f"macro {name} pins on M4 tracks", m4 is not None and all(on_grid(y, m4[1], m4[0]) for y in pin_y),
+                      f"{len(pin_y)} pins" + (f", M4 tracks at {m4[0]} + k {m4[1]} um" if m4 else ", no M4 tracks"))
 
     # keep-outs: halos clear of standard cells
     intruders = []

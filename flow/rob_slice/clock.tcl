@@ -10,16 +10,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_wire_rc -clock -layer M5
 
 # clock tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_tree 3_cts_tree
 
-# setup first, then hold with the scan paths free to take their buffers
+# port delays from the built tree
+read_constraints_after_tree {estimate_parasitics -placement}
+
+# setup first, then hold
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
+report_clock_tree 3_cts
 report_stage 3_cts
 save_stage 3_cts

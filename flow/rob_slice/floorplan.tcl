@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
 }
 set macro_lef [$db findMaster $macro_master]
 lassign $macro_halo halo_x halo_y
-set macro_width [microns [$macro_lef getHeight]]
-set macro_height [microns [$macro_lef getWidth]]
+set macro_width [microns [$macro_lef getWidth]]
+set macro_height [microns [$macro_lef getHeight]]
 set halo_area [expr {2 * ($macro_width + $halo_x) * ($macro_height + $halo_y)}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set die_width [snap [expr {($cell_area * 100 / $utilization_target + $halo_area) / $core_height + 2 * $core_margin}] $track_grid 0 up]
@@ -46,7 +46,7 @@ set core_ly [microns [$core yMin]]
 set core_ux [microns [$core xMax]]
 set core_uy [microns [$core yMax]]
 
-# payload macros along the south edge, pin edges facing north into the datapath
+# payload macros in the south corners, pin edges facing each other across the channel
 proc macro_pin_side {inst} {
   set box [$inst getBBox]
   set pins [odb::Rect]
@@ -71,26 +71,23 @@ if {[llength $macros] != 2} {
   error "expected two $macro_master, found [llength $macros]"
 }
 
-set m5_grid [$block findTrackGrid [$tech findLayer M5]]
-lassign [$m5_grid getGridX] m5_first m5_second
-set m5_pitch [expr {$m5_second - $m5_first}]
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [$m4_grid getGridY] m4_first m4_second
+set m4_pitch [expr {$m4_second - $m4_first}]
 
-foreach name $macros x [list $core_lx [expr {$core_ux - $macro_width}]] inward {1 -1} {
-  place_macro -macro_name $name -location [list $x $core_ly] -orientation $macro_orientation -exact
+foreach name $macros x [list $core_lx [expr {$core_ux - $macro_width}]] orientation $macro_orientations side {east west} {
+  place_macro -macro_name $name -location [list $x $core_ly] -orientation $orientation -exact
   set inst [$block findInst $name]
-  if {[macro_pin_side $inst] ne "north"} {
-    error "$name in $macro_orientation has its pins on the [macro_pin_side $inst] edge, not north"
+  if {[macro_pin_side $inst] ne $side} {
+    error "$name in $orientation has its pins on the [macro_pin_side $inst] edge, not $side"
   }
 
-  # pins on M5 tracks, so that each is reached by a straight wire
-  set pin_x [[[$inst findITerm {rd_out[0]}] getBBox] xCenter]
-  set shift [expr {($pin_x - $m5_first) % $m5_pitch}]
-  if {$inward > 0 && $shift > 0} {
-    set shift [expr {$shift - $m5_pitch}]
-  }
+  # The pins are M4 stubs at 48 nm pitch, reached only along M4, so each must sit on an M4 track.
+  set pin_y [[[$inst findITerm {rd_out[0]}] getBBox] yCenter]
+  set rise [expr {($m4_first - $pin_y) % $m4_pitch}]
   lassign [$inst getLocation] x y
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x - $shift}] $y
+  $inst setLocation $x [expr {$y + $rise}]
   $inst setPlacementStatus FIRM
 }
 
@@ -104,15 +101,23 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M2 rails over the M1 rails, as in the kit's own grid. A via stack straight from M1 to M5 ends in
+# short M2 pads, and the router's vias beside them broke the corner spacing of V1 (V1.S.3).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}$m5_strap
 add_pdn_stripe -grid core -layer M6 {*}$m6_strap
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-define_pdn_grid -name payload -voltage_domains CORE -macro -cells $macro_master -halo $halo_x
-add_pdn_connect -grid payload -layers {M4 M6}
+# The macros' M4 supply stripes run east to west like the M6 straps, so M5 straps join them. The
+# grid ends 1 um short of the rows, so that the core straps still reach the rails next to the macro.
+define_pdn_grid -name payload -voltage_domains CORE -macro -cells $macro_master -halo {1 1 1 1}
+add_pdn_stripe -grid payload -layer M5 {*}$m5_strap
+add_pdn_connect -grid payload -layers {M4 M5}
+add_pdn_connect -grid payload -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -397,6 +402,51 @@ proc place_beside_edge {inst edge y} {
     }
   }
   error "no free site for [$inst getName] in the row at [microns $row_y] um"
+}
+
+# A forwarded output that synthesis drives from the slice's own copy of the input (rst_n_fwd from the
+# reset tree) gets a buffer of its own from the input port, so that it is placed like the others.
+proc shared_source {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set inversions 0
+  set shared 0
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$shared && $inversions % 2 == 0 ? [$bterm getName] : {}}]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        set shared 1
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+      return {}
+    }
+    if {$kind eq "INV"} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+foreach port [port_bits *] {
+  set bterm [$block findBTerm $port]
+  if {[$bterm getIoType] ne "OUTPUT" || [set source [shared_source $port]] eq ""} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pass_buffer] "${port}_pass"]
+  [$buffer findITerm A] connect [[$block findBTerm $source] getNet]
+  [$bterm getNet] rename "${port}_local"
+  $bterm disconnect
+  set net [odb::dbNet_create $block $port]
+  $bterm connect $net
+  [$buffer findITerm Y] connect $net
+  puts "pass-through: $port now has its own buffer from $source"
 }
 
 set feedthroughs 0

@@ -4,7 +4,13 @@ set design rob_slice
 set macro_master fakeram7_64x256
 
 # libraries
-read_kit SS $macro_master
+# Placement times the slow corner alone. From the clock tree on, CORNERS also loads the fast one,
+# so that hold is repaired where it is tightest.
+set corners SS
+if {[info exists ::env(CORNERS)]} {
+  set corners [lmap role $::env(CORNERS) {dict get {slow SS fast FF typical TT} $role}]
+}
+read_kit $corners $macro_master
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICG*}
 
 # die
@@ -14,9 +20,9 @@ set die_height 129.6
 set core_margin 0.54
 set utilization_target 56
 
-# macros
-set macro_orientation R270
-set macro_halo {2 3}
+# macros, west then east; the west one is mirrored so that both pin edges face the channel
+set macro_orientations {MY R0}
+set macro_halo {3 2}
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -26,6 +32,8 @@ set tap_distance 25
 set pin_layers {M4 M6}
 set pin_track_share_limit 0.7
 set pin_corner_room 1.0
+set pass_buffer BUFx2_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_SL
 set pin_partners {
   {^(cmt_fwd_in|cmt_credit_fwd)}        -
   {^arr_fwd_(.*)$}                     {arr_\1}
@@ -56,6 +64,7 @@ set max_routing_layer M6
 
 # scan
 set scan_chains 4
+set scan_tile 20
 set scan_cells {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
@@ -69,6 +78,22 @@ set place_seed 1
 set place_density 0.62
 
 # clock tree
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set hold_margin 0.0
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+# The skew limit keeps the port registers within 5% of the period of the mean arrival at both corners.
+set clock_skew_limit 30
+set clock_tree_options {}
+# Flat timing of the block in the top reads hold 4 to 6 ps worse than the block alone, and the fast
+# corner's hold fell by about 4 ps from the global route to the extracted wires.
+set hold_margin 10
+
+# fill, in every threshold flavour, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# settings that only the place-and-route tool in use takes
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
