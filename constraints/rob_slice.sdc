@@ -58,8 +58,18 @@ set_output_delay {*}$core -max $outside [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
 # A path delay from a port counts both outside delays, so the bound below is a quarter of the period
-# inside the slice plus the two outside halves.
-set pass_bound [expr {2 * $outside + 0.25 * $period}]
+# inside the slice plus the two outside halves. Once the tree is built the input delay counts from
+# the registers' mean clock arrival, while the output end of a path delay has no clock, so the bound
+# also takes that arrival, with the late derate.
+# With several corners loaded (the flow), the first one, the slow corner, gives the arrival.
+set tree_latency 0.0
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {[catch {mean_clock_arrival clk} arrival]} {
+    set arrival [mean_clock_arrival clk [[lindex [sta::scenes] 0] name]]
+  }
+  set tree_latency [expr {1.05 * $arrival}]
+}
+set pass_bound [expr {2 * $outside + 0.25 * $period + $tree_latency}]
 
 # arrival bus
 # A west slice passes the row's arrivals on in the cycle that reaches its east neighbour, so the
