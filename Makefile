@@ -52,3 +52,30 @@ ci-early-slice: slice-place
 
 ci-early-top: synth-top
 	signoff run signoff/rob_top.toml -j $(CI_JOBS) --early $(BUILD)/synth/rob_top/synth.v --out $(CI_DIR)/top-early
+
+# sign-off of every level from the routed databases; each step runs, and the tally closes the log
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR = $(BUILD)/signoff
+SIGNOFF_STEPS = slice-gds slice-check slice-views top-gds flat-timing signoff-slice signoff-top
+
+.PHONY: signoff signoff-slice signoff-top
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR); passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; tail -n 40 $(SIGNOFF_DIR)/$$step.log; \
+	  fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-slice: slice-gds top-floorplan
+	signoff run signoff/rob_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rob_slice
+
+signoff-top: top-gds
+	signoff run signoff/rob_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rob_top

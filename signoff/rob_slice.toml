@@ -1,4 +1,6 @@
-include = "signoff/rob_slice.limits.toml"
+# rob_slice.sources.toml is written by the top's floorplan step (flow/rob_top/floorplan.tcl): the
+# places where the top's M7 straps cross the slice's M6 straps, which is where current enters a slice
+include = ["signoff/rob_slice.limits.toml", "signoff/rob_slice.sources.toml"]
 design = "designs/rob_slice.json"
 
 [files]
@@ -44,3 +46,7 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2
+
+[[rebuilt]]
+committed = "signoff/rob_slice.sources.toml"
+built = "build/rob_top/slice_power_sources.toml"

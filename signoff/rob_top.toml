@@ -1,4 +1,6 @@
-include = "signoff/rob_top.limits.toml"
+# rob_top.sources.toml is written by the floorplan step (flow/rob_top/floorplan.tcl): the feed
+# points on the M9 straps under each bump of the 50 um array
+include = ["signoff/rob_top.limits.toml", "signoff/rob_top.sources.toml"]
 design = "designs/rob_top.json"
 related_clocks = [["clk", "reg_clk"]]
 
@@ -90,3 +92,7 @@ name = "axil_*"
 modes = ["shift"]
 input_ns = [0.0, 0.768]
 output_ns = [0.0, 0.768]
+
+[[rebuilt]]
+committed = "signoff/rob_top.sources.toml"
+built = "build/rob_top/power_sources.toml"
