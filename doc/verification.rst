@@ -27,7 +27,9 @@ input while ``in_valid`` is low, carry random values, and so does ``in_pred`` wh
 sent again after a delay, in turn with new packets so that neither starves the other. After a core
 reset or BIST every origin numbers from 0 again and nothing sent before is sent again. The
 initiator gives each packet the newest earlier sequence number of its origin whose line and mask
-overlap it, and the runs then send packets out of sequence order.
+overlap it, and the runs then send packets out of sequence order. Directed cases set the sequence
+number and predecessor of each packet themselves, and can hold a packet back until a named packet
+has been committed.
 
 ``cm_ready`` is held high, held low, or drawn at random with occasional runs of 8 to 60 low cycles.
 The register master keeps one read and one write in flight. ``AWVALID`` and ``WVALID`` rise
@@ -54,7 +56,7 @@ Checks in every run
      - Rule
    * - Payload and header
      - Every commit beat equals the beat received, and every beat carries the packet's header.
-       With ``pred_valid`` low, ``cm_pred`` may be the value received or zero.
+       ``cm_pred`` equals the ``in_pred`` received, also with ``cm_pred_valid`` low.
    * - Exactly once
      - Every commit is of an outstanding admitted packet. When a run ends, every admitted packet
        has been committed.
@@ -70,8 +72,9 @@ Checks in every run
        edge that accepted its header. A run may name further packets for this check.
    * - NACK
      - Every packet beyond the window, and every packet that must be refused for lack of a credit,
-       gets exactly one NACK, in order of acceptance and within 24 cycles. No other packet gets
-       one, and ``nack_valid`` is never high in two consecutive cycles.
+       gets exactly one NACK, in order of acceptance, with ``nack_valid`` high in the cycle after
+       the third edge that follows the accepting edge. No other packet gets one, and
+       ``nack_valid`` is never high in two consecutive cycles.
    * - Credits
      - No packet is NACKed for lack of a credit while fewer than ``CREDIT_LIMIT`` credited packets
        of its slice are outstanding, and never more than ``CREDIT_LIMIT + 7`` are.
@@ -79,9 +82,9 @@ Checks in every run
      - ``cm_valid`` and its beat, ``BVALID`` with ``BRESP`` and ``RVALID`` with ``RDATA`` stay
        unchanged until taken. No response comes without its request, and every response is OKAY.
    * - Resets
-     - ``in_ready``, ``nack_valid`` and ``cm_valid`` are low from the second edge with ``rst_n``
-       low, and the AXI4-Lite ready and valid outputs from the second edge with ``reg_rst_n`` low.
-       ``in_ready`` stays low for 2,047 to 2,064 cycles after ``rst_n`` rises.
+     - ``in_ready``, ``nack_valid`` and ``cm_valid`` are low from the first edge with ``rst_n``
+       low, and the AXI4-Lite ready and valid outputs from the first ``reg_clk`` edge with
+       ``reg_rst_n`` low. ``in_ready`` stays low for 2,047 to 2,064 cycles after ``rst_n`` rises.
    * - Header slot
      - Every header accepted while the ingress is open falls on the same parity of ``clk`` as the
        first one since the last core reset or BIST.
@@ -95,12 +98,14 @@ Checks in every run
        ``DRAINS`` unless a BIST flushed parked packets. ``ARRIVALS`` equals the sum of
        ``EARLY_COMMITS``, ``DRAINS``, ``NACK_WINDOW``, ``NACK_CREDIT`` and ``DUPLICATES``.
    * - Watchdog
-     - A run that has not ended after 40,000 cycles (160,000 for ``wrap``, 80,000 for ``bist``)
-       fails.
+     - A run that has not ended after 40,000 cycles (60,000 for ``exhaustion`` and ``wrap``, 80,000
+       for ``bist``) fails.
 
 A packet whose predecessor has passed but which an outstanding packet blocks at its header may park
 or commit at once, depending on whether its blocker has left the slice when it is decided. The
-counter checks allow either, and the commit order check holds in both cases.
+counter checks allow either, and the commit order check holds in both cases. Where every outcome
+of a stretch of stimulus is certain, a run clears the counters before it and reads them after it,
+and they must then match exactly.
 
 Runs
 ----
@@ -143,31 +148,44 @@ Every run starts with four isolated packets (two in ``reg_reset``, ``wrap``, ``s
        stays set, and commits continue through the reset.
      -
    * - ``exhaustion``
-     - ``CREDIT_LIMIT`` 4 with a chain of 20 waiting for its head, then 0, then 63. Forty triples
-       in which an uncredited packet parks behind a credited one, then a chain of 39 waiting for its
-       head. A full slice of 24 entries of one origin, and a packet with no predecessor whose line
-       differs but whose signature matches theirs.
-     - At least 11 and 8 NACKs for the two chains, a NACK with ``CREDIT_LIMIT`` 0, the colliding
-       packet committed while the slice is full and within 10 cycles, every NACKed packet
-       committed after it is sent again.
+     - Full slices first. In 24 rounds, placeholders fill every slice and are replaced one at a
+       time by packets that wait for one missing packet, in a zig-zag order of places, and these are
+       then released together. In 24 more rounds, a packet that parks last in a full slice blocks
+       the 23 others of its origin, a different place each round. Then ``CREDIT_LIMIT`` 4 with a
+       chain of 20 waiting for its head, then 0, then 63. Forty triples in which an uncredited
+       packet parks behind a credited one, then a chain of 39 waiting for its head. A full slice of
+       24 entries of one origin, and a packet with no predecessor whose line differs but whose
+       signature matches theirs.
+     - Every ordered pair of places drains one right after the other, and every place blocks every
+       other one, with each packet leaving once, intact and after its blockers. At least 11 and 8
+       NACKs for the two chains, a NACK with ``CREDIT_LIMIT`` 0, the colliding packet committed
+       while the slice is full and within 10 cycles, every NACKed packet committed after it is sent
+       again.
      - R2, R3, R6
    * - ``wrap``
-     - One origin in each slice, interleaved, from sequence 0 to 10,000. In each, 10,001
-       (predecessor 10,000) parks, then 10,000 arrives for the same words with predecessor 1,000.
-       The origins continue past the wrap of 2^14, with a chain of reversed pairs across the wrap
-       and predecessors 9,000 and 200 back.
-     - Each 10,000 commits within 10 cycles and before its 10,001.
+     - One origin in each slice near sequence 0. At edge 64, 65 (predecessor 64) parks and 64
+       arrives with a predecessor 9,000 back. Packets whose predecessors lie 100, 8,191 and 8,192
+       back across sequence 0, each beside a newer parked packet on the same words. Then one origin
+       from sequence 0 through the wrap of 2^14 to 256, with chains sent in reversed pairs across
+       8,192 and across the wrap. At edge 10,000, 10,001 parks and 10,000 arrives for the same words
+       with predecessor 1,000. After the wrap, predecessors 184 and 7,584 back.
+     - The packets with distant predecessors commit within 10 cycles and before the packets that
+       wait for them.
      - R1, S1
    * - ``spacing``
-     - Eight origins on one line each, random bubbles of one to four cycles between packets and of
-       one to three cycles between beats, and bursts of eight headers from one origin back to back.
-     - Classification of headers that follow each other closely.
+     - Headers 0, 70, 1 and 2 of one origin offered in consecutive cycles. Then eight origins on one
+       line each, random bubbles of one to four cycles between packets and of one to three cycles
+       between beats, and bursts of eight headers from one origin back to back.
+     - 70 is NACKed and 0 to 2 commit. Classification of headers that follow each other closely.
      - R5
    * - ``backpressure``
-     - Dense overlaps with ``cm_ready`` at random, two-beat packets with idle cycles between their
-       beats while the packet that blocks them drains, and 400 cycles of ``cm_ready`` low while
-       traffic continues.
-     - Order and payload under back-pressure, nothing lost while the slices hold their inputs.
+     - In each slice in turn, 22 packets park for a missing one and are woken while ``cm_ready`` is
+       low, then 12 early commits follow whose lines differ from theirs in one bit, until every one
+       of the 57 line bits has been flipped. The protocol model cases below. Then dense overlaps with
+       ``cm_ready`` at random, two-beat packets with idle cycles between their beats while the
+       packet that blocks them drains, and 400 cycles of ``cm_ready`` low while traffic continues.
+     - The counters read exactly after the single-bit cases. Order and payload under
+       back-pressure, nothing lost while the slices hold their inputs.
      - R4, R6, S2
    * - ``window``
      - Sequence numbers 63, 64, 8,191 and 8,192 ahead of the edge, one behind it and a copy of an
@@ -197,35 +215,198 @@ Every run starts with four isolated packets (two in ``reg_reset``, ``wrap``, ``s
      - Every value read. ``ARRIVALS`` never falls. Counters zero after ``COUNT_CLEAR``.
      -
 
-Values set by the bench
------------------------
+Protocol model cases
+--------------------
 
-The interface specification leaves a few quantities open. The bench uses the values below.
+The chapter Protocol models lists testbench scenarios taken from the traces of its altered models.
+Each runs as a directed case in every slice at once, with new origins, so that the edge ``E`` is
+sequence 0. A stall is made by holding ``cm_ready`` low while each slice spends its commit credits
+on early commits of another origin, so that the packets sent next wait in the slice's queue and are
+decided in consecutive cycles once ``cm_ready`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Case
+     - Stimulus in the bench
+     - Run
+   * - Pending row
+     - X = ``E + 2`` (predecessor ``E + 1``, words 1 and 3) parks. During a stall ``E + 4``
+       (predecessor ``E + 3``, words 1 and 2) and ``E + 5`` (predecessor ``E + 4``, word 2). Then
+       W = ``E + 1`` (word 3), which X waits for, ``E + 3`` and ``E``. X blocks ``E + 4`` alone,
+       and W parks after ``E + 5``, so a missing row bit lets ``E + 5`` leave first.
+     - ``backpressure``
+   * - Pending column
+     - During a stall ``E + 2`` (predecessor ``E + 1``) and then ``E + 1`` (predecessor ``E``) on
+       the same words, then ``E``.
+     - ``backpressure``
+   * - Pending wake
+     - During a stall ``E + 1`` (words 0 and 1) and ``E + 2`` (words 2 and 3), both with
+       predecessor ``E``, then ``E`` (words 0 to 3). No later packet of the origin follows.
+     - ``backpressure``
+   * - Clear and row
+     - ``E + 1`` (predecessor ``E``) parks, then ``E`` and ``E + 2`` (predecessor ``E + 1``, same
+       words) with zero to three packets of another origin between them, once after a stall and
+       once without, eight variants in all, so that ``E + 2`` is decided in the cycles around the
+       drain of ``E + 1``.
+     - ``backpressure``
+   * - R4, edge early and drain ahead
+     - ``E + 1`` (predecessor ``E``) parks, and ``E`` reaches the slice during a stall after three,
+       four, five and six early commits of another origin.
+     - ``backpressure``
+   * - R5
+     - Headers ``E``, ``E + 70``, ``E + 1`` and ``E + 2`` offered in consecutive cycles.
+     - ``spacing``
+   * - R2
+     - The full slice and the colliding packet above.
+     - ``exhaustion``
+   * - R3, limit above entries
+     - The forty triples and the chain of 39 with ``CREDIT_LIMIT`` 63.
+     - ``exhaustion``
+
+The R3 case of the chapter expects the second waiting packet to be NACKed at ``CREDIT_LIMIT`` 1.
+At the ports that NACK is allowed but not required, because a credited packet may hold its credit
+until its ``cm_last`` transfers, so the bench checks the credit bounds instead.
+
+Readings of the specification
+-----------------------------
+
+The interface specification leaves a few points open. The bench reads them as below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity
-     - Value
+   * - Point
+     - Reading
      - Reason
-   * - NACK latency
-     - 24 cycles from the edge that accepted the header
-     - The model classifies 40 cycles behind the ports.
    * - Initialization after ``rst_n`` rises
      - 2,047 to 2,064 cycles of ``in_ready`` low
-     - The table can be written from the edge that ends the reset.
-   * - Outputs in reset
-     - Low from the second edge with the reset low
-     - A design may register its reset once before use.
+     - The table can be written from the edge that ends the reset, and "2,048 cycles" gives no
+       tolerance.
+   * - Register outputs in a register reset
+     - Low from the first ``reg_clk`` edge with ``reg_rst_n`` low
+     - The chapter says "while ``reg_rst_n`` is low", and states the core reset from its first edge.
+   * - NACK lost to a core reset
+     - A NACK is not required when ``rst_n`` is low at or before the edge that would load it
+     - The chapter does not say what a core reset does to a NACK in flight.
    * - ``CONFIG`` read back
      - Bits 5 to 0 as written, other bits zero
      - Only ``CREDIT_LIMIT`` is defined.
    * - BIST and its initialization
      - At most 30,000 cycles from the ``BIST_START`` write
-     - A second start that restarted the run would take about 33,000.
+     - The chapter says "about 23,000". A second start that restarted the run would take about
+       33,000.
    * - Swap run
      - At least 97% of offered beats accepted after the swap
      - A slice that stays behind takes 75%.
+   * - Packet blocked at its header by a packet that is already leaving
+     - May park or commit at once
+     - The chapter says that a blocked packet parks, but a slice no longer compares a packet with a
+       blocker whose last beat has left it. The counter checks allow either outcome for such a
+       packet, and the order check holds in both.
+   * - Drain order
+     - Free among parked packets that do not block each other
+     - The chapter orders only packets that block each other, so the full-slice rounds of
+       ``exhaustion`` check that each packet leaves once and intact, not the order.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic, and runs every
+run on each. A first pass with the earlier bench passed its bars with six survivors. Their fates
+with the runs as they stand are below. The error lines quoted come from running each survivor alone
+on the check's mutated netlist, built with this bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Mutant
+     - What the ports show
+     - Fate
+   * - ``rob_march.sv:130``, window macro 3's engine keeps ``busy`` set when its run ends
+     - A later BIST start does not restart that engine, so the macro goes untested until a core
+       reset. Its fail flag keeps the first run's value, the wrapper hands the macro back one cycle
+       after the start, and the initialization at the end of BIST writes the whole table. With a
+       macro that holds its data, as every macro model does, no port or register differs. The
+       engine's ``busy`` output is also left unconnected by the wrapper.
+     - Survives. Not observable at the ports.
+   * - ``rob_pkg.sv:21``, line bit 43 dropped from the arrival signature of slice 0
+     - Lines that differ only in bit 43 get equal signatures, so an early commit beside parked
+       packets of such a line parks.
+     - Caught by ``backpressure``: ``EARLY_COMMITS reads 247, expected 248 to 248``.
+   * - ``rob_slice_entries.sv:295``, one park-order bit of slice 3 read as set
+     - Entry 8 never counts entry 23 as older. When 23 is the oldest eligible entry and 8 the next,
+       both are picked at once and a merged packet leaves.
+     - Caught by ``exhaustion``: ``commit of origin 3079 seq 191, which is not an admitted packet
+       waiting to leave``.
+   * - ``rob_counters.sv:34``, the clear register of the counters without its reset
+     - The register can hold a clear pulse into the first cycle after a core reset, but the
+       counters and every event register are reset at the same edges, so each count is zero at that
+       edge with or without the pulse. No input sequence changes an output.
+     - Survives. Equivalent.
+   * - ``rob_slice_decide.sv:81``, the arrival's interval always taken as wrapping in slice 1
+     - A packet whose predecessor lies across sequence 0, so that its interval does not wrap, is
+       blocked by every parked packet of its origin on the same words, including newer ones that
+       wait for it. The two wait for each other.
+     - Caught by ``wrap``: ``packet whose predecessor lies across sequence 0: origin 621 seq 66 not
+       committed``.
+   * - ``rob_slice_entries.sv:256``, the column write of one dependency bit of slice 0 always on
+     - The bit that makes entry 19 wait for a newer packet in entry 5 is rewritten in the next cycle
+       from a compare with another packet, so entry 19 drains before its blocker.
+     - Caught by ``exhaustion``: ``origin 3420 seq 145 left before origin 3420 seq 126, which
+       blocks it``.
+
+With the runs as they stand, ``signoff run signoff/rob_top.toml -j 3 --only mutants`` draws the
+same mutants and catches 29 of 30 over all modules (one more was proved equivalent and replaced)
+and 19 of 20 in control logic, against bars of 26 and 14. The run took 12 minutes with three
+threads. The first pass had caught 27 and 17. The two survivors that remain cannot be caught by a
+test at the ports, and are left for the sign-off configuration to list.
+
+The checks tightened with this revision were each run once on an altered copy of one RTL unit
+(``BENCH_SWAP``), and each failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Altered copy
+     - Run
+     - First error
+   * - NACK register loaded one edge later
+     - ``window``
+     - ``NACK for origin 1505 seq 74 loaded at edge 4 after its header, expected 3``
+   * - ``cm_pred`` zero while ``cm_pred_valid`` is low
+     - ``workload``
+     - ``header of commit beat 0 of origin 8 seq 0 differs from the packet received``
+   * - ``in_ready`` lowered by the registered reset alone, one edge after ``rst_n``
+     - ``core_reset``
+     - ``in_ready, nack_valid or cm_valid high during the core reset``
+   * - AXI4-Lite readies and valids reset one ``reg_clk`` edge after ``reg_rst_n``
+     - ``reg_reset``
+     - ``AXI4-Lite ready or valid high during the register reset``
+
+Coverage
+--------
+
+``signoff run signoff/rob_top.toml -j 3 --only coverage`` gives 99.49% of lines (778 of 782) and
+99.25% of branches (264 of 266), against 90% for each. The runs gave the same figures before this
+revision. What no run reaches cannot be reached from the ports, and needs an exclusion in the
+sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Reason
+   * - ``rob_core_ctrl.sv:127`` and ``128``, the ``default`` arm of the state case
+     - The state register has seven named states, each with its own arm. The eighth code is entered
+       from no state, and a reset leaves ``RESET``.
+   * - ``rob_march.sv:127`` and ``128``, the engine's fail flag set
+     - It needs a macro that returns other data than the march wrote. The macro models return what
+       was written, and the bench does not reach inside the design to corrupt one.
 
 Running
 -------
@@ -234,14 +415,18 @@ Running
 line each with its verdict, cycles, seconds and figures, then ``N passed, N failed``. It exits
 non-zero when a run fails. ``make bench-one TEST=NAME`` runs one. ``BENCH_SWAP=FILE`` compiles
 ``FILE`` in place of the RTL file of the same name, into ``build/bench/swap``, which is how a
-deliberately broken copy of a unit is shown to fail. The same runs in the four-state simulator
-are started by a target of ``tools/``, which names it.
+deliberately broken copy of a unit is shown to fail. ``BUILD=DIR`` moves the build folder. The same
+runs in the four-state simulator are started by a target of ``tools/``, which names it. The
+mutant and coverage checks are those of the sign-off command, run as
+``signoff run signoff/rob_top.toml -j 3 --only mutants`` and ``--only coverage``.
 
 Results
 -------
 
-All twelve runs pass on the RTL as it stands beside this document, in both simulators, with the
-same cycle counts in each, since the stimulus comes from the bench's own generator.
+All twelve runs pass on the RTL as it stands beside this document, in both simulators, as shown by
+``make bench`` and the four-state target of ``tools/``. The sign-off bench check
+(``signoff run signoff/rob_top.toml -j 3 --only design,bench``) passes as well, with 14 of 14
+design items and 16 of 16 bench items.
 
 .. list-table::
    :header-rows: 1
@@ -254,70 +439,70 @@ same cycle counts in each, since the stimulus comes from the bench's own generat
    * - ``workload``
      - 8,112
      - 0.8
-     - 1.2
+     - 1.1
      - ``header_rate_pct`` 100.00, 1,206 of 2,680 headers parked
    * - ``line_rate``
      - 6,508
      - 0.7
-     - 0.6
+     - 0.8
      - ``beat_rate_pct`` 100.00
    * - ``core_reset``
      - 8,090
-     - 0.8
-     - 0.8
+     - 0.6
+     - 0.9
      -
    * - ``reg_reset``
      - 5,322
-     - 0.5
+     - 0.4
      - 0.4
      -
    * - ``exhaustion``
-     - 4,914
-     - 0.4
-     - 0.4
-     -
+     - 34,668
+     - 3.2
+     - 1.7
+     - 34,602 cycles in the four-state simulator
    * - ``wrap``
-     - 137,150
-     - 13.0
-     - 2.3
+     - 37,904
+     - 3.0
+     - 1.7
      -
    * - ``spacing``
-     - 7,132
-     - 0.7
-     - 0.7
+     - 7,276
+     - 0.5
+     - 0.6
      -
    * - ``backpressure``
-     - 8,426
-     - 0.8
+     - 16,450
+     - 1.1
      - 1.0
      -
    * - ``window``
      - 10,406
-     - 1.1
+     - 0.9
      - 0.8
      -
    * - ``swap``
      - 3,784
-     - 0.4
      - 0.3
+     - 0.4
      - 100% of offered beats accepted after the swap
    * - ``bist``
      - 27,608
-     - 2.4
+     - 1.8
      - 1.4
      - BIST and the initialization after it took 22,563 cycles
    * - ``registers``
      - 6,740
-     - 0.7
-     - 0.6
+     - 0.5
+     - 0.9
      -
 
-The twelve runs take 22.3 s together in Verilator, against the 40 s allowed, and ``wrap`` alone
-takes 13 s of that. Two copies of RTL
-units with one operator changed were run in place of the real ones. With the predecessor test of the
-window table's classification made strict (``<=`` to ``<``), eleven runs fail, the first error
-being a packet that left before its predecessor passed. With the credit test of admission made
-inclusive (``<`` to ``<=``), ``exhaustion`` fails on a packet admitted with ``CREDIT_LIMIT`` 0 and
-``window`` deadlocks into its watchdog. The other ten runs pass with that change, because the
-specification allows seven credited packets above the limit.
+The twelve runs take 13.8 s together in Verilator, and 17.0 s in a second run while the shared
+machine was busier, against the 40 s allowed. Before this revision they took 22 s. ``wrap`` fell from 137,150 cycles (13 s) to 37,904 (3.0 s), because one
+origin now crosses the whole sequence space instead of four, and the slices' intervals across
+sequence 0 are reached near edge 64. ``exhaustion`` and ``backpressure`` grew by 29,754 and 8,024
+cycles with the full-slice rounds, the single-bit cases and the protocol model cases.
 
+In the four-state simulator ``in_ready`` first rises one cycle later after power-up than in
+Verilator, in every run. Only in ``exhaustion`` does that cycle change the length of the run. The
+cause was not looked into further.
