@@ -366,12 +366,14 @@ From the first rising edge of ``clk`` at which ``rst_n`` is low, and while it st
 ``in_ready``, ``nack_valid`` and ``cm_valid`` are low, and every parked
 packet, buffered beat and commit in progress is discarded. ``CTRL`` returns to 0, the counters to
 0, and ``STATUS.CORE_RESET`` is set. After ``rst_n`` rises the window table is initialized, which
-takes 2,048 cycles with ``STATUS.INIT`` high and ``in_ready`` low. Every edge and bitmap is then
+takes 2,048 cycles with ``STATUS.INIT`` high and ``in_ready`` low. ``in_ready`` rises no later than
+2,064 cycles after ``rst_n`` rises. Every edge and bitmap is then
 zero. ``in_ready`` then rises, and the ingress discards beats until one with ``in_first`` high.
 The ingress stays closed, accepting and discarding whole packets, until ``CTRL.OPEN`` is written
 with 1.
 
-A core reset is a connection reset for every origin. Before it writes ``CTRL.OPEN``, software must
+A NACK whose header was accepted before ``rst_n`` fell is not given. A core reset is a connection
+reset for every origin. Before it writes ``CTRL.OPEN``, software must
 have the transport drop every packet that it sent before the reset and restart each origin at
 sequence 0, and it must resend every accumulate that was not committed. A packet cut on the commit
 stream by a core reset is not committed.
@@ -380,8 +382,8 @@ The register interface keeps running through a core reset. During a core reset a
 initialization that follows, reads of ``CTRL`` and of the counters return 0, reads of ``STATUS``
 show ``INIT``, and writes to ``CTRL`` are ignored. Every access completes with OKAY.
 
-While ``reg_rst_n`` is low, ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``
-and ``axil_rvalid`` are low, an access in progress is abandoned, ``CONFIG`` returns to its reset
+From the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is low, and while it stays low,
+``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low, an access in progress is abandoned, ``CONFIG`` returns to its reset
 value and ``STATUS.CORE_RESET`` is cleared. The core keeps running, and the default
 ``CREDIT_LIMIT`` applies from the first cycle of the reset. An access can be made in the first
 cycle of ``reg_clk`` after ``reg_rst_n`` rises.
