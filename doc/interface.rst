@@ -372,7 +372,7 @@ zero. ``in_ready`` then rises, and the ingress discards beats until one with ``i
 The ingress stays closed, accepting and discarding whole packets, until ``CTRL.OPEN`` is written
 with 1.
 
-A NACK whose header was accepted before ``rst_n`` fell is not given. A core reset is a connection
+A NACK that has not been given by the first edge at which ``rst_n`` is low is never given. A core reset is a connection
 reset for every origin. Before it writes ``CTRL.OPEN``, software must
 have the transport drop every packet that it sent before the reset and restart each origin at
 sequence 0, and it must resend every accumulate that was not committed. A packet cut on the commit
