@@ -64,3 +64,8 @@ the registers' clock arrival once the tree is built while the output end of the 
 clock. The constraints now add that arrival to the pass-through bound. The function checks and IR
 did not run, because the slice's configuration lacked the window table's model that the top's bench
 needs; that entry has been added.
+
+.. image:: ../doc/images/rob_slice.png
+   :width: 280
+
+The routed slice, drawn by ``make slice-picture`` (``scripts/picture.tcl``) and reduced in size.

@@ -1,0 +1,64 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at the slow corner with 5% OCV and
+26 ps of uncertainty; hold is the worst over the slow and fast corners. Figures that rest on the
+SRAMs' typical-only Liberty are estimates. Each record below the table gives the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and netlist
+     - Stage reached
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first synthesis
+     - slice, 32 entries; top, ungated merge
+     - synthesis
+     - +2 / 0 (slice, estimate)
+     -
+     -
+     -
+     - 34,025 and 51,583 cells
+     - :doc:`first_synthesis`
+   * - slice fence
+     - slice, 32 entries
+     - placement
+     - 75 to 145 below the unfenced runs
+     -
+     - 23,000 to 34,000 tracks short
+     -
+     - 127.5 x 129.6 um
+     - :doc:`slice_compare_fence`
+   * - slice placed
+     - slice, 32 entries, 35,668 cells
+     - placement
+     - +4.7 / 0
+     -
+     - 0
+     -
+     - 127.5 x 129.6 um, 55.9% start
+     - :doc:`slice_compare_fence`
+   * - top scan budget
+     - top, ungated merge, slices placed
+     - placement, flat timing
+     - -48.6 / -104.2, then +52.8 / 0
+     -
+     - 0
+     -
+     - 442.0 x 282.7 um
+     - :doc:`top_scan_budget`
+   * - slice routed
+     - slice, 24 entries, 27,903 cells
+     - routed GDS, whole sign-off
+     - +32.5 / 0 (sign-off)
+     - +5.3
+     - 0
+     - 0
+     - 107.9 x 129.6 um, 56.0% start
+     - :doc:`slice_first_route`
