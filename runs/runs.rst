@@ -62,3 +62,12 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0
      - 107.9 x 129.6 um, 56.0% start
      - :doc:`slice_first_route`
+   * - slice sign-off
+     - slice, 24 entries, 27,901 cells
+     - whole sign-off, PASS
+     - +32.5 / 0
+     - +5.3
+     - 0
+     - 0
+     - 33,392 cells placed
+     - :doc:`slice_signoff`

@@ -1,0 +1,44 @@
+Slice sign-off
+==============
+
+With the pass-through bound corrected, the slice's configuration given the window table's model,
+and its IR check fed at the top's M7 crossings, a whole sign-off run of the routed slice
+(``signoff run signoff/rob_slice.toml --record``, commit ``e22563a``) ended::
+
+    PASS  slack        54 of 54 items passed, 1034 s
+    PASS  ir           2 of 2 items passed, 1531 s
+    PASS  mutants      2 of 2 items passed, 1662 s
+    SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First whole run
+     - This run
+   * - Verdict
+     - FAIL (slack, and every function check stopped at the build)
+     - PASS
+   * - Setup slack, SS
+     - -179.8 ps (pass-through outputs)
+     - +32.5 ps
+   * - Hold slack, FF
+     - +5.3 ps
+     - +5.3 ps
+   * - Static IR drop at 1x peak power
+     - not run
+     - 0.64% (limit 0.8%)
+   * - Power of the workload
+     - not run
+     - 23.9 mW, of which 14.6 mW the two payload macros' fixed figure
+   * - Lines and branches covered
+     - not run
+     - 99.4%, 99.1%
+   * - Mutants caught
+     - not run
+     - 26 of 30, 19 of 20
+
+The run wrote ``runs/signoff.csv``, which the ``record`` check of later runs compares against. DRC
+ran on 36 of the die's 143 windows; the payload macros have no layout in the kit and were taken as
+their LEF pins in DRC and LVS. Timing through the macros rests on their typical-only Liberty and is
+an estimate.
