@@ -15,8 +15,9 @@ database (`flow/top.mk`), reduced in size.
 
 ## Targets and results
 
-Figures come from commit `51be196` unless a row names another run. "Sign-off" means the installed
-`signoff` command, run as `make signoff-slice`; the top's whole sign-off run has not been made yet.
+Slice figures come from the whole sign-off run of the routed slice at commit `e22563a`, which gave
+SIGNOFF PASS (`runs/slice_signoff.rst`); other rows name their run. "Sign-off" means the installed
+`signoff` command. The top's whole sign-off run has not been made yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,21 +35,20 @@ Figures come from commit `51be196` unless a row names another run. "Sign-off" me
 | Static IR drop, top share | <= 1.6% | not yet measured | |
 | DRC, LVS, routing | clean | slice clean (DRC on 36 of 143 windows) | slice sign-off |
 | Coverage, lines and branches | >= 90% | 99.4%, 99.1% | slice sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` at the top, commit `e22563a` |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; slice 26 of 30, 19 of 20 | `signoff --only mutants` at the top; slice sign-off |
 
 ## Status
 
 Closed: the specification and interface (`doc/`), the protocol models (`make model`), the reference
 model, the full RTL at its first size (`ENTRIES` = 24), the self-checking testbench (12 runs, both
 simulators), constraints for the modes `func`, `shift` and `bist` at both levels, synthesis and
-equivalence, the slice from floorplan to routed GDS with a whole sign-off run in which every check
-but `record` passed, and the top placed and routed with its four slices and flat timing met.
+equivalence, the slice from floorplan to routed GDS with a whole sign-off run that gave SIGNOFF
+PASS, and the top placed and routed with its four slices and flat timing met at the slow corner.
 
 Open:
 
 - The top's whole sign-off run, and its IR drop and DRC. The top's layout is built by `make top-gds`
   but has not been judged by the sign-off command.
-- The slice's record of sign-off figures (`runs/signoff.csv`), which the `record` check needs.
 - Own scripts still missing: the scan shift simulation through every chain, the four-state check
   of control outputs after reset on the final netlist, the SLVT and utilization report at the top,
   and the IR drop of every slice instance.
@@ -57,7 +57,7 @@ Open:
   (`runs/slice_compare_fence.rst`).
 - Two mutants survive that no port can observe (`doc/verification.rst`).
 
-The design is not signed off.
+The slice is signed off; the block as a whole is not.
 
 ## Use
 
