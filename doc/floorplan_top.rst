@@ -24,8 +24,8 @@ height and the margins north and south of the array step by 8.64 um, which is a 
 Slice array
 -----------
 
-The slice outline is read from the slice's abstract, which comes from the slice's own flow. At
-123.456 x 129.6 um (643 grid steps by 15 height steps) the array is laid out as follows.
+The slice outline is read from the slice's abstract. At 107.904 x 129.6 um (562 grid steps by 15
+height steps) the array is laid out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -37,19 +37,19 @@ The slice outline is read from the slice's abstract, which comes from the slice'
      - 6.144
      - least multiple of 0.192 from 6 um
    * - M7 strap pitch
-     - 9.984
+     - 12.672
      - slice width plus channel is a whole number of strap pitches, pitch between 9 and 13 um
    * - Channel between the columns
-     - 6.336
-     - narrowest from 6 um that meets the rule above (13 pitches of 9.984 um)
+     - 6.144
+     - narrowest from 6 um that meets the rule above (9 pitches of 12.672 um)
    * - Slice pitch, west to east
-     - 129.792
+     - 114.048
      - slice width plus channel
    * - Slice pitch, south to north
      - 135.744
      - slice height plus channel
    * - Array
-     - 253.248 x 265.344
+     - 221.952 x 265.344
      - two slices and one channel each way
    * - Array origin
      - (147.648, 8.64)
@@ -63,7 +63,7 @@ points.
 
 A west slice passes the row's arrival bus and its control and scan signals to its east neighbour,
 and an east slice returns its neighbour's commits, credits and status. These pins face each other
-across the channel at the same height, so the nets between two slices are marked do-not-touch
+across the channel at the same height, so the 2,606 nets between two slices are marked do-not-touch
 before placement. They stay straight wires across the channel, without buffers. Rows in the channel
 between the columns are narrower than 14 um and are removed, so no cell is placed there.
 
@@ -124,10 +124,10 @@ East strip and margins
 ----------------------
 
 The east strip is the 41.088 um from the array to the die edge, of which 39.5 um are rows after the
-halo and the core margin. It holds the merge, whose input buffers take four beats of about 634
-bits for each slice, some 10,800 registers with the output register. At about 0.29 um2 a register
-and half as much again for their multiplexers, the merge needs some 4,700 um2, about 42% of the
-strip's 11,100 um2 of rows.
+halo and the core margin. It holds the merge, whose input buffers take five beats of 633 bits for
+each slice, 12,660 registers, and 634 more in the output register. At about 0.29 um2 a register and
+half as much again for their multiplexers, the merge needs some 5,800 um2, about 52% of the strip's
+11,100 um2 of rows.
 
 Rows of one height step (8.64 um) run north and south of the array. They carry the wires and
 repeaters that pass between the two strips outside the slices.
@@ -141,22 +141,23 @@ Die
    * - Quantity
      - Value
    * - Die, west to east
-     - 147.648 + 253.248 + 1.08 + 40, rounded up to the grid: 441.984
+     - 147.648 + 221.952 + 1.08 + 40, rounded up to the grid: 410.688
    * - Die, south to north
      - 8.64 + 265.344 + 8.64, rounded up to a row: 282.69
    * - Core
      - die less 0.54 on every side
    * - Rows for the top's own cells
-     - about 37,100 um2
+     - 36,555 um2
 
 The core stands 0.54 um inside the die so that the outermost rails, and the straps that end on them,
 stay inside the die.
 
-At the first synthesis of the current RTL the top's own cells take about 8,000 um2 (51,600 cells,
-16,900 of them registers), and about 9,000 um2 after placement and repair, which is 24% of the
-rows. The requirement of 56% applies to the partitions. The top's width is set by the four window
-macros and their logic columns, and its height by the slice array, so the top's rows are not
-filled to that figure.
+At the first synthesis of the current RTL the top's own logic has about 33,850 cells, 19,405 of them
+registers. With the scan flops swapped in and the design repaired at placement, it takes 44,300
+cells and 9,800 um2, which is 27% of the rows, and about 51,300 cells and 10,800 um2 once the clock
+trees and the hold buffers are in. The requirement of 56% applies to the partitions. The top's
+width is set by the four window macros and their logic columns, and its height by the slice array,
+so the top's rows are not filled to that figure.
 
 Pins
 ----
@@ -185,7 +186,8 @@ sit, so that no south pin lies under a slice. Pins stay 2 um from the die corner
 apart.
 
 The top routes on M2 to M7, clocks on M4 to M7. The slices' abstracts block M1 to M6, so over a
-slice the top has M7 alone, which runs north to south.
+slice the top has M7 alone, which runs north to south. Wires between the strips therefore cross
+the array horizontally only in the channel between the rows and in the margins.
 
 Power grid
 ----------
@@ -216,7 +218,7 @@ Power grid
    * - M7
      - north to south
      - 0.544
-     - 9.984, VSS half a pitch from VDD
+     - 12.672, VSS half a pitch from VDD
      - whole die, over the slices
    * - M8
      - east to west
@@ -236,6 +238,10 @@ above M6 break the cut spacing rules. The window macros connect their M4 rails t
 that cross them. A slice takes its supply from the M7 straps onto its own M6 straps, through a
 macro grid that adds only those vias, so current enters a slice only at these crossings.
 
+The strips' M1, M2, M5 and M6 straps stop 1.08 um short of the slices. The slices' pins take nearly
+every M4 and M6 track along their west and east edges, and with a pair of M5 straps in the 1.1 um
+gap in front of them, global routing found one track too few beside slice 2.
+
 The specification's limit of 3% of the supply at 1.25 times the peak power is 2.4% at the peak
 power, shared as 1.6% for the top grid and 0.8% inside a slice.
 
@@ -243,8 +249,8 @@ Bumps
 -----
 
 Supply enters through bumps on a 50 um pitch in both directions, VDD and VSS alternating in a
-checkerboard over the whole block. On a die of 441.984 x 282.69 um they form 8 columns by 5 rows,
-40 bumps in all. The first bump is at (45.888, 41.28), which centres them on the die and on the
+checkerboard over the whole block. On a die of 410.688 x 282.69 um they form 8 columns by 5 rows,
+40 bumps in all. The first bump is at (30.336, 41.28), which centres them on the die and on the
 grid. The bump at column i and row j is VDD when i + j is even.
 
 The M8 and M9 straps are offset so that every bump lies midway between a VDD and a VSS strap on
@@ -276,14 +282,121 @@ because the tap placer leaves such pieces beside a macro without a tap.
 Placement
 ---------
 
-The top is placed timing-driven at the slow corner in the functional mode, with each slice
-represented by the Liberty view written from its placed database without input drivers. The target
-density is 0.60 and the placer's seed is fixed, so runs repeat exactly. Design rules are repaired
-after global placement, then setup timing, each followed by detailed placement. A global route at
+The top is placed timing-driven at the slow corner, with each slice represented by its views. The
+target density is 0.60 and the placer's seed is fixed, so runs repeat exactly. A first placement by
+wire length gives the order of the scan chains, and the stitched netlist is then placed again from
+where its cells stand.
+
+Every port gets a buffer of its own, since sign-off asks for a buffer at each port that switches.
+Design rules are repaired next, then setup timing, each followed by detailed placement. A global route at
 the end of placement reports congestion.
 
-Checks in the floorplan
------------------------
+Slice views
+-----------
+
+The top sees each slice through views written from the slice's routed database: an abstract, one
+Liberty model for each corner and the slice's extracted parasitics. Each corner is written in a
+session of its own, because with several corners loaded every model takes the slow corner's
+clock-to-output, which hides hold misses at the top. The models are written from the slice's
+constraints without their input drivers, since a model counts the driving cell of the clock input
+into every arc and makes hold at the top look about 25 ps better than it is. A model carries the
+slice's clock insertion delay, about 210 ps at the slow corner and 130 ps at the fast one, which the
+top's clock tree balances against.
+
+Scan chains
+-----------
+
+Every register of the top is swapped for its scan twin once the floorplan is built. The chains are
+stitched after a first placement by wire length, and the placement is then done again, timing
+driven, from where the cells stand. Chains never mix clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+   * - 16 to 22
+     - ``clk``
+     - 2,764 each
+   * - 23
+     - ``reg_clk``
+     - 57
+
+The flip-flops of one clock are ordered along a serpentine of 20 um tiles, up one column of tiles
+and down the next, and cut into chains of equal length. Within a tile the flip-flops of one clock
+gate follow each other, because a link from one gated branch to another sees their skew at the fast
+corner and mostly costs a hold buffer. Each chain ends in a buffer at its last flip-flop. The
+netlist's tie-offs of ``scan_out[23:16]`` are removed when the ports are driven by their chains.
+``scan_en`` gets a buffer tree with a fanout of at most 24 at each stage. The top has no
+synchronizer, so no chain can end on one.
+
+The layout is timed in the constraints' ``flow`` mode, in which ``scan_en`` and ``test_mode`` are
+left free. The shift paths are then timed at the functional period, and their hold is repaired
+with every other path.
+
+Clock tree
+----------
+
+The tree of ``clk`` reaches the registers of both strips and the clock pins of the four slices,
+whose models give the insertion delay to their own registers. It is balanced so that the slices'
+registers and the top's arrive together, about 480 ps after the port at the slow corner. The skew
+bound of 30 ps keeps every register of a port path within 5% of the period of the mean arrival at
+every corner. Clock gates are not copied, so each gate stays one cell on the tree. The trunks are
+estimated on M5 while the tree is built. They get no non-default rule: with double spacing the
+global routes of the long trunks went round the slices and the window macros, and the registers'
+arrivals spread by 40 ps more.
+
+The window macros are taken off the clock net while the tree is built, because the tree builder
+would put them on a tree of their own with the slices, clocked far ahead of the registers that they
+talk to. Each is then hung on the leaf net of the nearest ungated register.
+
+The tree of ``reg_clk`` has 57 registers and needs two levels, so it would arrive some 390 ps ahead
+of ``clk``. Since the two clocks leave their ports on the same edge and are timed as one pair, a
+chain of the same buffers as the ``clk`` tree is put in at the root of ``reg_clk`` until its
+registers' mean arrival at the slow corner is within half a buffer of that of ``clk``. Buffers of
+the same kind make the delay scale from corner to corner as the ``clk`` tree does. Smaller buffers
+left ``reg_clk`` 40 ps early at the fast corner. The routed ``clk`` tree comes out later than the
+estimate at placement, so after detailed routing whole buffers of the chain are added or removed
+again to the nearest match on the extracted wires, and the changed nets are routed again.
+
+Once the tree stands, the constraints are read again, so that the port delays count from the
+registers' mean clock arrival. Setup and hold are repaired in one call with the slow and fast
+corners both loaded, with a hold margin of 5 ps. Repaired apart, the setup changes that cost hold
+slack were undone, and the arrival buses of the east slices stayed 90 ps short.
+
+Routing
+-------
+
+Global routing repairs setup and hold once more on its own estimates and routes the changed nets
+again. It must end with no gcell over capacity. The kit has no diode cell and its LEF no antenna
+rules, so antennas are repaired by bridges only, and any violation that the check reports stops the
+flow. Detailed routing must end with no violation. Hold at the fast corner reads some 12 ps worse
+on the extracted wires than on the global routes, so the routed design is repaired once more on
+its own extraction.
+
+The final step fills the rows with filler cells of every threshold flavour, since a gap takes the
+implant of the cells beside it, connects every supply pin and checks the wiring. The final database
+and its DEF are written before the parasitics are extracted, because the extraction drops the
+router's patches. M8 and M9 get the extraction rules' resistance first, since the platform gives
+them none.
+
+The GDS is streamed from the final DEF with KLayout. The kit's cells come from their own GDS and
+each slice from the slice's routed GDS. A cell already drawn is never filled twice, because a
+slice's GDS holds its own copies of the kit's cells. The window macros have no layout in the kit and
+stay empty cells.
+
+Flat timing
+-----------
+
+The routed top and its four routed slices are timed as one netlist, gate by gate, at the slow, fast
+and typical corners, each level with its own extracted parasitics (the slices' by instance path).
+Setup and hold must have no negative slack at any corner, and a timed net without parasitics fails
+the run. At placement the same run uses the placement's estimates and the slow corner, and only
+its setup counts.
+
+Checks in the flow
+------------------
 
 The floorplan stops with an error when any of the following holds:
 
@@ -293,6 +406,12 @@ The floorplan stops with an error when any of the following holds:
 - no M7 strap pitch allows a channel of 10 um or less,
 - a port matches none of the edge patterns,
 - a bump covers fewer than two straps of its net,
-- no M7 strap crosses a slice M6 strap of either net.
+- no M7 strap crosses a slice M6 strap of either net,
+- a register has no scan twin.
 
-Both supply nets are checked for connectivity after the grid is built.
+Both supply nets are checked for connectivity after the grid is built. The scan stitch stops when a
+flip-flop hangs on a clock that has no chains, when a clock has no flip-flops, or when a chain input
+already drives a pin. The clock tree stops when a window macro is clocked by anything but ``clk``.
+Global and detailed routing stop a stage on any overflow in the router's last congestion table, a
+missing table, any router violation or antenna violation, and the final step on any wiring fault.
+The GDS stops when a used cell other than a window macro has no layout.

@@ -1,12 +1,18 @@
-set platform $::env(PLATFORM_DIR)
 set report_dir $::env(FLAT_REPORTS)
 set slack_limit $::env(FLAT_SLACK_LIMIT)
+set corner $::env(FLAT_CORNER)
+set routed [expr {$::env(FLAT_STAGE) eq "routed"}]
 file mkdir $report_dir
+file delete $report_dir/flat_paths.txt
 
-# slow corner
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+# Liberty alone, since with the kit's LEF read the netlist would be linked flat and the slice
+# instances lost. Only the kit's dated sets are read, because the fast corner ships a second copy
+# of one file.
+set platform $::env(PLATFORM_DIR)
+set kit_corner [dict get {slow SS fast FF typical TT} $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${date}.lib*]
   }
 }
 read_liberty $platform/lib/NLDM/fakeram7_2048x39.lib
@@ -24,16 +30,33 @@ if {[llength $slices] != 4} {
 }
 
 # func mode, with 5% OCV on cells and nets whatever the SDC sets
-read_sdc $::env(TOP_SDC)
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -late -net_delay 1.05
+# The macros come with a typical view only, so their own delays take twice the derate, the slices'
+# payload macros too, which the top's constraints do not name. Behind the clock trees, port delays
+# count from the registers' mean clock arrival, which the constraints look up as they are read, so
+# they are read again once the wires are known.
+proc read_constraints {} {
+  read_sdc $::env(TOP_SDC)
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -early -net_delay 0.95
+  set_timing_derate -late -cell_delay 1.05
+  set_timing_derate -late -net_delay 1.05
+  set macros [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256}]
+  set_timing_derate -early -cell_delay 0.90 $macros
+  set_timing_derate -late -cell_delay 1.10 $macros
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+set ::clock_tree_built $routed
+read_constraints
 
 # parasitics of each level
 read_spef $::env(TOP_SPEF)
 foreach slice $slices {
   read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+}
+if {$routed} {
+  read_constraints
 }
 
 # A net without parasitics would be timed as a bare pin load and look fast. Only drivers of ideal
@@ -88,40 +111,49 @@ puts $out "drivers_without_parasitics_on_timed_nets [llength $missing]"
 puts $out "drivers_without_parasitics_excused $excused"
 
 # results
-set worst [sta::worst_slack_cmd max]
-set total [sta::total_negative_slack_cmd max]
+puts $out "corner $corner"
 puts $out "instances [llength [get_cells -hierarchical *]]"
-puts $out "worst_setup_slack_ps [format %.1f [sta::time_sta_ui $worst]]"
-puts $out "setup_tns_ps [format %.1f [sta::time_sta_ui $total]]"
+set failed {}
+foreach {side name} {max setup min hold} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  puts $out "worst_${name}_slack_ps [format %.1f $worst]"
+  puts $out "${name}_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]"
+  # hold counts only behind the clock trees
+  if {$worst < $slack_limit && ($routed || $side eq "max")} {
+    lappend failed "worst $name slack [format %.1f $worst] ps is under $slack_limit ps"
+  }
 
-# worst endpoint of the top's own logic and of each slice, to tell where a miss lies
-set worst_by_level {}
-foreach endpoint [sta::endpoints] {
-  set slack [get_property $endpoint slack_max]
-  if {$slack eq "INF" || $slack eq ""} {
-    continue
+  # worst endpoint of the top's own logic and of each slice, to tell where a miss lies
+  set worst_by_level {}
+  foreach endpoint [sta::endpoints] {
+    set slack [get_property $endpoint slack_$side]
+    if {$slack eq "INF" || $slack eq ""} {
+      continue
+    }
+    set level top
+    regexp {^(u_slice[0-3])/} [get_full_name $endpoint] -> level
+    if {![dict exists $worst_by_level $level] || $slack < [dict get $worst_by_level $level]} {
+      dict set worst_by_level $level $slack
+    }
   }
-  set level top
-  regexp {^(u_slice[0-3])/} [get_full_name $endpoint] -> level
-  if {![dict exists $worst_by_level $level] || $slack < [dict get $worst_by_level $level]} {
-    dict set worst_by_level $level $slack
+  foreach level [lsort [dict keys $worst_by_level]] {
+    puts $out "worst_${name}_slack_${level}_endpoints_ps [format %.1f [dict get $worst_by_level $level]]"
   }
-}
-foreach level [lsort [dict keys $worst_by_level]] {
-  puts $out "worst_setup_slack_${level}_endpoints_ps [format %.1f [dict get $worst_by_level $level]]"
 }
 puts $out "limit_ps $slack_limit"
 close $out
 set in [open $summary]
 puts [read $in]
 close $in
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
-  > $report_dir/flat_paths.txt
-report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end >> $report_dir/flat_paths.txt
+foreach side {max min} {
+  report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+    >> $report_dir/flat_paths.txt
+  report_checks -path_delay $side -group_path_count 100 -endpoint_path_count 1 -format end >> $report_dir/flat_paths.txt
+}
 
 if {[llength $missing]} {
   error "flat timing: drivers without parasitics on timed nets: [lrange $missing 0 9]"
 }
-if {[sta::time_sta_ui $worst] < $slack_limit} {
-  error "flat timing: worst setup slack [format %.1f [sta::time_sta_ui $worst]] ps is under $slack_limit ps"
+if {[llength $failed]} {
+  error "flat timing at the $corner corner: [join $failed {, }]"
 }

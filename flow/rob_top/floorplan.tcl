@@ -28,6 +28,7 @@ if {[llength $slices] != 4 || [llength $windows] != 4} {
 set grid [dbu $track_grid]
 set halo [dbu $macro_halo]
 set column [dbu $logic_column]
+set pair [dbu $pair_column]
 set slice_width [$slice_master getWidth]
 set slice_height [$slice_master getHeight]
 set window_width [[$db findMaster $window_master] getWidth]
@@ -38,7 +39,7 @@ if {$slice_width % $grid || $slice_height % [dbu $height_step]} {
 
 # west strip: ingress column, two mirrored pairs of window macros around their logic columns, and
 # the steering column next to the array
-set west_strip [expr {4 * $column + 4 * $window_width + [dbu $back_to_back]}]
+set west_strip [expr {2 * $column + 2 * $pair + 4 * $window_width + [dbu $back_to_back]}]
 
 # M7 strap pitch and the channel between the slice columns
 # The slice width plus the channel is a whole number of M7 strap pitches, so the straps cross the
@@ -127,7 +128,7 @@ foreach inst $windows orient {MY R0 MY R0} {
   $inst setLocation [expr {int([snap [expr {double($x)}] [dbu $site_width] 0 down])}] $window_y
   $inst setPlacementStatus FIRM
   if {$orient eq "MY"} {
-    incr x [expr {$window_width + $column}]
+    incr x [expr {$window_width + $pair}]
   } else {
     incr x [expr {$window_width + [dbu $back_to_back]}]
   }
@@ -202,7 +203,10 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices take their supply from M7 onto their M6 straps, window macros from M5 onto their M4 rails
-define_pdn_grid -name slices -macro -cells $slice_master_name -voltage_domains CORE
+# The strips' own straps stop a halo short of the slices. Their pins fill nearly every M4 and M6
+# track along the west and east edges, and M5 straps in the gap left global routing one track
+# short there.
+define_pdn_grid -name slices -macro -cells $slice_master_name -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name windows -macro -cells $window_master -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid windows -layers {M4 M5}
@@ -299,6 +303,9 @@ foreach net {VDD VSS} {
   puts $toml "sources.$net = \[[join $crossings {, }]\]"
 }
 close $toml
+
+# scan flops in place of the plain ones
+source [file join [file dirname [info script]] .. scan_swap.tcl]
 
 # checks and summary
 check_power_grid -net VDD -floorplanning

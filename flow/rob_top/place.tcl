@@ -6,10 +6,49 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
-# timing-driven placement at the slow corner against the slices' placed views
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# a first placement by wire length gives the scan order
+global_placement -density $place_density -random_seed $place_seed
+source [file join [file dirname [info script]] scan.tcl]
 
-# repair and legal sites
+# timing-driven placement of the stitched netlist at the slow corner against the slices' views
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+
+# a buffer at every port, and at every slice output that the top's own cells read
+# The slices drive their outputs through small buffers at the end of long internal wires. A wire
+# from such a pin to a cell 40 um away broke the slew limit at both of its ends, so each of these
+# nets first meets a fixed buffer just outside the slice.
+buffer_ports
+set block [ord::get_db_block]
+set slice_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master_name} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isDoNotTouch] || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    foreach other [$net getITerms] {
+      incr loads [expr {[$other getIoType] eq "INPUT" && [[$other getInst] getMaster] ne [$inst getMaster]}]
+    }
+    if {!$loads} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
+    set location [list [expr {[microns $x] + $side * $slice_output_offset}] [microns $y]]
+    lappend slice_buffers [insert_buffer -net [$net getName] -buffer_cell $slice_output_buffer -location $location \
+      -buffer_name slice_out -net_name slice_out]
+  }
+}
+set_dont_touch $slice_buffers
+puts "slice outputs: [llength $slice_buffers] buffers at the pins"
+
+# buffer trees for scan_en and long nets, then setup repair and legal sites
+set_max_fanout $scan_enable_fanout [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -62,7 +101,7 @@ estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/2_place.spef
 
 # congestion estimate
 file delete $::env(REPORTS_DIR)/2_place_congestion.rpt
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/2_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/2_place_congestion.rpt
 report_congestion $::env(REPORTS_DIR)/2_place_congestion.rpt
 
 save_stage 2_place

@@ -4,10 +4,20 @@ set design rob_top
 set window_master fakeram7_2048x39
 set slice_master_name rob_slice
 
-# libraries, slow corner, the slices by their placed views
-read_kit SS $window_master
-read_lef $::env(SLICE_LEF)
-read_liberty $::env(SLICE_LIB)
+# libraries, the slices by their views of each corner
+# Placement times the slow corner alone. From the clock tree on, CORNERS also loads the fast one,
+# so that hold is repaired where it is tightest.
+set corners SS
+if {[info exists ::env(CORNERS)]} {
+  set corners [lmap role $::env(CORNERS) {dict get {slow SS fast FF typical TT} $role}]
+}
+read_kit $corners $window_master
+read_lef $::env(SLICE_VIEWS)/$slice_master_name.lef
+foreach corner $corners {
+  set role [dict get {SS slow FF fast TT typical} $corner]
+  set scene [expr {[llength $corners] > 1 ? [list -corner $role] : {}}]
+  read_liberty {*}$scene $::env(SLICE_VIEWS)/${slice_master_name}_$role.lib
+}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICG*}
 
 # die
@@ -21,7 +31,11 @@ set least_channel 6.0
 set most_channel 10.0
 set macro_halo 1.08
 set logic_column 16.2
-set back_to_back 0.432
+# The columns between the macros of a pair are three sites wider than the others. The macros stand
+# on the site grid, and rows of 14.1 um or less left there after the halos were dropped, which
+# emptied the columns. The gap between the pairs gives the width back.
+set pair_column 16.362
+set back_to_back 0.108
 set east_strip 40.0
 
 # taps
@@ -52,6 +66,39 @@ set min_routing_layer M2
 set min_clock_routing_layer M4
 set max_routing_layer M7
 
+# scan
+# Chains never mix clocks. Seven run on clk and one on reg_clk, numbered after the slices' sixteen.
+set scan_chains {clk {16 17 18 19 20 21 22} reg_clk {23}}
+set scan_tile 20
+set scan_cells {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_fanout 24
+
 # placement
 set place_seed 1
 set place_density 0.60
+set slice_output_buffer BUFx4f_ASAP7_75t_L
+set slice_output_offset 1.5
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 30
+set register_clock_delay_cell BUFx12f_ASAP7_75t_L
+set register_clock_delay_limit 40
+set hold_margin 5
+
+# fill, in every threshold flavour, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# commands of the place-and-route tool that are not OpenROAD's
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
