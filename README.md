@@ -69,7 +69,8 @@ It runs the model's unit tests, the sign-off command's lock, design, bench and m
 slice through synthesis and placement with the floorplan check and equivalence, and the early
 sign-off checks of both levels; it closes with `N passed, N failed`. It took 33 minutes on 15 cores.
 
-Other targets: `make bench` and `make bench-poppy` (the testbench in each simulator), `make model`
+Other targets: `make bench` (the testbench in Verilator; `tools/sim.mk` adds the same runs in the
+four-state simulator), `make model`
 (the protocol models; installs rumur), `make synth-slice synth-top`, `make slice-gds`,
 `make top-gds`, `make flat-timing`, and `make signoff`, which builds every level to GDS and runs
 the sign-off command on each.
