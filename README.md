@@ -67,7 +67,8 @@ The test command, which CI runs, is:
 
 It runs the model's unit tests, the sign-off command's lock, design, bench and mutant checks, the
 slice through synthesis and placement with the floorplan check and equivalence, and the early
-sign-off checks of both levels; it closes with `N passed, N failed`. It took 33 minutes on 15 cores.
+sign-off checks of both levels; it closes with `N passed, N failed`. It took 25 to 33 minutes on 15
+cores, most of it in the slice's early check.
 
 Other targets: `make bench` (the testbench in Verilator; `tools/sim.mk` adds the same runs in the
 four-state simulator), `make model`
