@@ -112,9 +112,12 @@ The two pairs stand back to back, 0.432 um apart, with no pins between them.
 
 The macros are taken in name order. Their x positions are rounded down to the 0.054 um site, and
 their common y position (56.16) centres them on the array, rounded down to 2.16 um so that their M4
-pins stay on tracks and their edges on the rows. Each logic column is 16.2 um wide, so that 14 um
-of rows remain after the 1.08 um halos on both sides. Narrower row pieces beside a macro would get
-no tap cell.
+pins stay on tracks and their edges on the rows. Each logic column is 16.2 um wide. In the two
+columns between the macros of a pair, the site grid and the 1.08 um halos leave row pieces of 13.99
+and 14.04 um, and the tap placer drops pieces of 14.1 um or less, because it would leave them
+without a tap. These two columns therefore hold no cells. The window logic sits in the full-width
+rows south and north of the macros and in the steering column, and the macros' pins are reached by
+wire across the empty columns.
 
 The strip is 1.1 um from the array, well inside the 10 um limit. South of the macros the strip holds
 54 um of full-width rows, where the register block, the counters and the BIST control are placed
@@ -153,11 +156,11 @@ The core stands 0.54 um inside the die so that the outermost rails, and the stra
 stay inside the die.
 
 At the first synthesis of the current RTL the top's own logic has about 33,850 cells, 19,405 of them
-registers. With the scan flops swapped in and the design repaired at placement, it takes 44,300
-cells and 9,800 um2, which is 27% of the rows, and about 51,300 cells and 10,800 um2 once the clock
-trees and the hold buffers are in. The requirement of 56% applies to the partitions. The top's
-width is set by the four window macros and their logic columns, and its height by the slice array,
-so the top's rows are not filled to that figure.
+registers. With the scan flops swapped in, a buffer at each port and the design repaired at
+placement, it takes 45,600 cells and 9,900 um2, which is 27% of the rows, and about 52,500 cells and
+10,900 um2 once the clock trees and the hold buffers are in. The requirement of 56% applies to the
+partitions. The top's width is set by the four window macros and their logic columns, and its height
+by the slice array, so the top's rows are not filled to that figure.
 
 Pins
 ----
@@ -288,8 +291,8 @@ wire length gives the order of the scan chains, and the stitched netlist is then
 where its cells stand.
 
 Every port gets a buffer of its own, since sign-off asks for a buffer at each port that switches.
-Design rules are repaired next, then setup timing, each followed by detailed placement. A global route at
-the end of placement reports congestion.
+Design rules are repaired next, then setup timing, each followed by detailed placement. A global
+route at the end of placement reports congestion.
 
 Slice views
 -----------
@@ -340,7 +343,7 @@ Clock tree
 
 The tree of ``clk`` reaches the registers of both strips and the clock pins of the four slices,
 whose models give the insertion delay to their own registers. It is balanced so that the slices'
-registers and the top's arrive together, about 480 ps after the port at the slow corner. The skew
+registers and the top's arrive together, about 485 ps after the port at the slow corner. The skew
 bound of 30 ps keeps every register of a port path within 5% of the period of the mean arrival at
 every corner. Clock gates are not copied, so each gate stays one cell on the tree. The trunks are
 estimated on M5 while the tree is built. They get no non-default rule: with double spacing the

@@ -28,7 +28,6 @@ if {[llength $slices] != 4 || [llength $windows] != 4} {
 set grid [dbu $track_grid]
 set halo [dbu $macro_halo]
 set column [dbu $logic_column]
-set pair [dbu $pair_column]
 set slice_width [$slice_master getWidth]
 set slice_height [$slice_master getHeight]
 set window_width [[$db findMaster $window_master] getWidth]
@@ -39,7 +38,7 @@ if {$slice_width % $grid || $slice_height % [dbu $height_step]} {
 
 # west strip: ingress column, two mirrored pairs of window macros around their logic columns, and
 # the steering column next to the array
-set west_strip [expr {2 * $column + 2 * $pair + 4 * $window_width + [dbu $back_to_back]}]
+set west_strip [expr {4 * $column + 4 * $window_width + [dbu $back_to_back]}]
 
 # M7 strap pitch and the channel between the slice columns
 # The slice width plus the channel is a whole number of M7 strap pitches, so the straps cross the
@@ -128,7 +127,7 @@ foreach inst $windows orient {MY R0 MY R0} {
   $inst setLocation [expr {int([snap [expr {double($x)}] [dbu $site_width] 0 down])}] $window_y
   $inst setPlacementStatus FIRM
   if {$orient eq "MY"} {
-    incr x [expr {$window_width + $pair}]
+    incr x [expr {$window_width + $column}]
   } else {
     incr x [expr {$window_width + [dbu $back_to_back]}]
   }

@@ -13,39 +13,8 @@ source [file join [file dirname [info script]] scan.tcl]
 # timing-driven placement of the stitched netlist at the slow corner against the slices' views
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 
-# a buffer at every port, and at every slice output that the top's own cells read
-# The slices drive their outputs through small buffers at the end of long internal wires. A wire
-# from such a pin to a cell 40 um away broke the slew limit at both of its ends, so each of these
-# nets first meets a fixed buffer just outside the slice.
+# a buffer at every port
 buffer_ports
-set block [ord::get_db_block]
-set slice_buffers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $slice_master_name} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isDoNotTouch] || [$iterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set loads [llength [$net getBTerms]]
-    foreach other [$net getITerms] {
-      incr loads [expr {[$other getIoType] eq "INPUT" && [[$other getInst] getMaster] ne [$inst getMaster]}]
-    }
-    if {!$loads} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
-    set location [list [expr {[microns $x] + $side * $slice_output_offset}] [microns $y]]
-    lappend slice_buffers [insert_buffer -net [$net getName] -buffer_cell $slice_output_buffer -location $location \
-      -buffer_name slice_out -net_name slice_out]
-  }
-}
-set_dont_touch $slice_buffers
-puts "slice outputs: [llength $slice_buffers] buffers at the pins"
 
 # buffer trees for scan_en and long nets, then setup repair and legal sites
 set_max_fanout $scan_enable_fanout [get_ports scan_en]

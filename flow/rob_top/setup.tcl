@@ -31,11 +31,7 @@ set least_channel 6.0
 set most_channel 10.0
 set macro_halo 1.08
 set logic_column 16.2
-# The columns between the macros of a pair are three sites wider than the others. The macros stand
-# on the site grid, and rows of 14.1 um or less left there after the halos were dropped, which
-# emptied the columns. The gap between the pairs gives the width back.
-set pair_column 16.362
-set back_to_back 0.108
+set back_to_back 0.432
 set east_strip 40.0
 
 # taps
@@ -81,8 +77,6 @@ set scan_enable_fanout 24
 # placement
 set place_seed 1
 set place_density 0.60
-set slice_output_buffer BUFx4f_ASAP7_75t_L
-set slice_output_offset 1.5
 
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
