@@ -21,8 +21,8 @@ SIGNOFF PASS (`runs/slice_signoff.rst`); other rows name their run. "Sign-off" m
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 853 ps, slack >= 0 | slice +32.5 ps; top and slices flat +31.2 ps | slice sign-off; `make flat-timing` (routed, slow corner) |
-| Hold at SS and FF, 8 ps | slack >= 0 | slice +5.3 ps (FF); flat +20.1 ps (SS) | slice sign-off; `make flat-timing` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 853 ps, slack >= 0 | slice +32.5 ps; top and slices flat +28.1 ps | slice sign-off; `make flat-timing` (routed, slow corner) |
+| Hold at SS and FF, 8 ps | slack >= 0 | slice +5.3 ps (FF); flat +2.0 ps (FF), +18.5 ps (SS) | slice sign-off; `make flat-timing` |
 | Header rate | >= 99.5% of one every two cycles | 100% | bench run `workload` |
 | Beat rate | >= 99.5% of one a cycle | 100% | bench run `line_rate` |
 | Early commit, header to `cm_valid` | <= 10 cycles | 9 cycles, asserted in every run | testbench |
