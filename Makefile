@@ -8,6 +8,7 @@ export TMPDIR ?= /tmp
 all: bench
 
 include tb/bench.mk
+include flow/targets.mk
 include model/model.mk
 include flow/flow.mk
 include flow/top.mk
@@ -39,7 +40,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-function-top:
-	signoff run signoff/rob_top.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/top-function
+	signoff run signoff/rob_top.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-function
 
 ci-function-slice:
 	signoff run signoff/rob_slice.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_DIR)/slice-function
@@ -56,7 +57,7 @@ ci-early-top: synth-top
 # sign-off of every level from the routed databases; each step runs, and the tally closes the log
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_STEPS = slice-gds slice-check slice-views top-gds flat-timing signoff-slice signoff-top
+SIGNOFF_STEPS = slice-gds slice-check slice-views top-gds flat-timing signoff-slice signoff-top targets
 
 .PHONY: signoff signoff-slice signoff-top
 
