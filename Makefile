@@ -13,6 +13,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/top.mk
 include tools/sim.mk
+include tools/gatesim.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
@@ -57,7 +58,7 @@ ci-early-top: synth-top
 # sign-off of every level from the routed databases; each step runs, and the tally closes the log
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_STEPS = slice-gds slice-check slice-views top-gds flat-timing signoff-slice signoff-top targets
+SIGNOFF_STEPS = slice-gds slice-check slice-views top-gds flat-timing gatesim gatesim-bad signoff-slice signoff-top targets targets-bad
 
 .PHONY: signoff signoff-slice signoff-top
 
