@@ -363,7 +363,7 @@ Resets
 ------
 
 From the first rising edge of ``clk`` at which ``rst_n`` is low, and while it stays low,
-``in_ready``, ``nack_valid`` and ``cm_valid`` are low, and every parked
+``in_ready``, ``nack_valid``, ``cm_valid``, ``cm_first`` and ``cm_last`` are low, and every parked
 packet, buffered beat and commit in progress is discarded. ``CTRL`` returns to 0, the counters to
 0, and ``STATUS.CORE_RESET`` is set. After ``rst_n`` rises the window table is initialized, which
 takes 2,048 cycles with ``STATUS.INIT`` high and ``in_ready`` low. ``in_ready`` rises no later than
