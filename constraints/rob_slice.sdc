@@ -45,6 +45,10 @@ if {$mode eq "bist"} {
 
 # loads and drivers
 set_load 2 [all_outputs]
+
+# An output's net runs on through the channel into the neighbour or the top, so it must leave the
+# slice with a fast edge. Without this bound the pass-throughs left at 370 ps at the top.
+set_max_transition 160 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl

@@ -466,9 +466,11 @@ foreach port [port_bits *] {
   set source_pin [[$block findBTerm $source] getBBox]
   set edge [expr {[$source_pin xMin] == 0 ? "west" : "east"}]
   foreach inst $chain {
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $pass_buffer]
+    }
     place_beside_edge $inst $edge [$source_pin yCenter]
     $inst setDoNotTouch 1
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
     incr feedthroughs
   }
 }

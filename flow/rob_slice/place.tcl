@@ -13,6 +13,57 @@ source [file join [file dirname [info script]] .. scan_stitch.tcl]
 # timing-driven placement of the stitched netlist
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 
+# a buffer at every port
+# In the assembled block a port's net runs on through the channel into the next slice or the top.
+# Without a buffer at the edge, the driver or load inside can sit far from the pin, and the joined
+# net then breaks the slew limit that the slice alone meets (the top's first sign-off: 26 pins over
+# 320 ps, all on nets crossing a channel). The outputs get a stronger buffer than the default, since
+# their nets go on through the channel or the top.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_R
+# scan_en keeps its own port net, so that the fanout limit below gives it a tree
+set scan_en_loads [get_cells -of_objects [get_nets -of_objects [get_ports scan_en]]]
+if {[llength $scan_en_loads] != 1} {
+  error "place: scan_en drives [llength $scan_en_loads] cells after buffer_ports, expected its one port buffer"
+}
+remove_buffers [get_full_name $scan_en_loads]
+
+# a repeater halfway along every long net to an output pin
+# The resizer leaves the slew limit of the outputs unrepaired where the driver is a fixed
+# pass-through buffer at the far edge, and those nets reached 300 ps at the pin.
+set repeated 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_x [expr {([[$driver getBBox] xMin] + [[$driver getBBox] xMax]) / 2}]
+  set driver_y [expr {([[$driver getBBox] yMin] + [[$driver getBBox] yMax]) / 2}]
+  set pin_x [[$bterm getBBox] xCenter]
+  set pin_y [[$bterm getBBox] yCenter]
+  set length [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  if {$length < [dbu $repeater_length]} {
+    continue
+  }
+  set fixed_driver [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  insert_buffer -net [$net getName] -buffer_cell $pass_buffer \
+    -location [list [microns [expr {($pin_x + $driver_x) / 2}]] [microns [expr {($pin_y + $driver_y) / 2}]]] \
+    -buffer_name repeater -net_name repeater_net
+  $driver setDoNotTouch $fixed_driver
+  incr repeated
+}
+puts "repeaters: $repeated output nets longer than $repeater_length um"
+
 # buffer trees for scan_en and long nets, then legal sites
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
 estimate_parasitics -placement

@@ -32,8 +32,11 @@ set tap_distance 25
 set pin_layers {M4 M6}
 set pin_track_share_limit 0.7
 set pin_corner_room 1.0
-set pass_buffer BUFx2_ASAP7_75t_L
+# A pass-through buffer stands at the input pin and drives across the slice, the channel and into
+# the neighbour's pin. With BUFx2 that net reached 357 ps of slew at the top, over the 320 ps limit.
+set pass_buffer BUFx4f_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_SL
+set repeater_length 40.0
 set pin_partners {
   {^(cmt_fwd_in|cmt_credit_fwd)}        -
   {^arr_fwd_(.*)$}                     {arr_\1}
@@ -84,8 +87,9 @@ set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 30
 set clock_tree_options {}
 # Flat timing of the block in the top reads hold 4 to 6 ps worse than the block alone, and the fast
-# corner's hold fell by about 4 ps from the global route to the extracted wires.
-set hold_margin 10
+# corner's hold fell by up to 12 ps from the global route to the extracted wires (input ports that
+# also feed a pass-through buffer).
+set hold_margin 20
 
 # fill, in every threshold flavour, since a gap takes the implant of the cells beside it
 set fill_cells {}
