@@ -119,7 +119,7 @@ read_constraints_after_tree {estimate_parasitics -placement}
 # setup and hold at both corners, in one call
 # Repaired apart, the setup changes that cost hold slack were undone, and the arrival buses of the
 # east slices stayed 90 ps short.
-repair_timing -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -16,7 +16,7 @@ report_congestion $congestion
 # repair on the routed estimates, setup and hold in one call, then route the changed nets again
 read_constraints_after_tree {estimate_parasitics -global_routing}
 report_clock_tree 4_global_route_tree
-repair_timing -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
 file delete $congestion

@@ -86,6 +86,10 @@ set register_clock_delay_cell BUFx12f_ASAP7_75t_L
 set register_clock_delay_limit 40
 set hold_margin 5
 
+# Flat timing of the routed block read a path 16 ps worse than the flow did against the slices'
+# views, so setup is repaired with a margin.
+set setup_margin 15
+
 # fill, in every threshold flavour, since a gap takes the implant of the cells beside it
 set fill_cells {}
 foreach vt {R L SL} {
