@@ -413,16 +413,36 @@ def check_placed(results, design, cells, settings, core):
                   f"{east} pins on {tracks:.0f} M4 and M6 tracks, {100 * east / tracks:.0f}% "
                   f"(at most {100 * EAST_TRACK_SHARE:.0f}%)")
 
-    # keep-outs: pass-through buffers fixed beside their pins and clear of the compare logic
+    # keep-outs: pass-through buffers fixed beside their pins, and they and their repeaters clear of
+    # the compare logic
+    def buffered_output(net, depth):
+        """The output pin that a net reaches through at most depth buffers, and those buffers."""
+        for component, pin in design["nets"].get(net, []):
+            if component == "PIN" and design["pins"][pin].get("direction") == "OUTPUT":
+                return pin, []
+        if depth == 0:
+            return None, []
+        loads = [c for c, p in design["nets"].get(net, []) if c != "PIN" and p == "A"
+                 and design["components"][c]["master"].startswith("BUF")]
+        for load in loads:
+            found, chain = buffered_output(by_pin.get((load, "Y")), depth - 1)
+            if found:
+                return found, [load] + chain
+        return None, []
+
     feedthroughs = {}
+    repeaters = []
     for name, component in design["components"].items():
         if not component["master"].startswith("BUF"):
             continue
-        ends = design["nets"].get(by_pin.get((name, "A")), []) + design["nets"].get(by_pin.get((name, "Y")), [])
+        ends = design["nets"].get(by_pin.get((name, "A")), [])
         inputs = [p for c, p in ends if c == "PIN" and design["pins"][p].get("direction") == "INPUT"]
-        outputs = [p for c, p in ends if c == "PIN" and design["pins"][p].get("direction") == "OUTPUT"]
-        if inputs and outputs:
+        if not inputs:
+            continue
+        output, chain = buffered_output(by_pin.get((name, "Y")), 2)
+        if output:
             feedthroughs[name] = inputs[0]
+            repeaters.extend(chain)
     astray = [f for f, port in feedthroughs.items()
               if design["components"][f]["status"] not in ("FIXED", "FIRM")
               or not 0 <= design["pins"][port]["y"] - design["components"][f]["y"] < ROW + 1e-6]
@@ -435,10 +455,11 @@ def check_placed(results, design, cells, settings, core):
         ys = sorted(design["components"][m]["y"] for m in members)
         tenth = len(members) // 10
         span = (xs[tenth], ys[tenth], xs[-tenth - 1], ys[-tenth - 1])
-        inside = [f for f in feedthroughs
+        inside = [f for f in list(feedthroughs) + repeaters
                   if overlap(cell_box(design["components"][f], cells[design["components"][f]["master"]]), span)]
         results.check("feedthroughs clear", not inside,
-                      f"{len(inside)} pass-through buffers in the span of the compare logic "
+                      f"{len(inside)} of {len(feedthroughs) + len(repeaters)} pass-through buffers and repeaters "
+                      f"in the span of the compare logic "
                       f"({span[0]:.1f}, {span[1]:.1f}) to ({span[2]:.1f}, {span[3]:.1f}) um, which holds 80% of its "
                       f"{len(members)} cells in each direction")
     else:

@@ -28,9 +28,10 @@ if {[llength $scan_en_loads] != 1} {
 }
 remove_buffers [get_full_name $scan_en_loads]
 
-# a repeater halfway along every long net to an output pin
+# a repeater on every long net to an output pin
 # The resizer leaves the slew limit of the outputs unrepaired where the driver is a fixed
-# pass-through buffer at the far edge, and those nets reached 300 ps at the pin.
+# pass-through buffer at the far edge, and those nets reached 300 ps at the pin. The repeater goes
+# four fifths of the way to the pin, which keeps it clear of the compare logic in the middle.
 set repeated 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -57,7 +58,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set fixed_driver [$driver isDoNotTouch]
   $driver setDoNotTouch 0
   insert_buffer -net [$net getName] -buffer_cell $pass_buffer \
-    -location [list [microns [expr {($pin_x + $driver_x) / 2}]] [microns [expr {($pin_y + $driver_y) / 2}]]] \
+    -location [list [microns [expr {$driver_x + round(0.8 * ($pin_x - $driver_x))}]] \
+      [microns [expr {$driver_y + round(0.8 * ($pin_y - $driver_y))}]]] \
     -buffer_name repeater -net_name repeater_net
   $driver setDoNotTouch $fixed_driver
   incr repeated
