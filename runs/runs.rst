@@ -71,3 +71,21 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0
      - 33,392 cells placed
      - :doc:`slice_signoff`
+   * - top routed
+     - top with four slices, 52,514 top cells
+     - routed GDS, sign-off of slack and electrical
+     - +28.1 / 0 (flat)
+     - +2.0 (flat, FF)
+     - 0
+     - 0 (router); 26 slew pins over the limit
+     - 410.7 x 282.7 um
+     - :doc:`slice_edge_drive`
+   * - slice edge drive
+     - slice 35,948 cells, top 57,955 cells (flow counts)
+     - routed GDS of both levels, flat timing
+     - +1.0 / 0 (flat)
+     - +6.8 (flat, FF)
+     - 0
+     - 0 (router); no slew pin over the limit in the flow
+     - 410.7 x 282.7 um
+     - :doc:`slice_edge_drive`

@@ -42,3 +42,46 @@ The run wrote ``runs/signoff.csv``, which the ``record`` check of later runs com
 ran on 36 of the die's 143 windows; the payload macros have no layout in the kit and were taken as
 their LEF pins in DRC and LVS. Timing through the macros rests on their typical-only Liberty and is
 an estimate.
+
+Second whole run
+----------------
+
+After the edge-drive changes (:doc:`slice_edge_drive`), the slice was routed again from commit
+``f6fe463`` and run whole with ``--record``, which renewed its rows of ``runs/signoff.csv``::
+
+    PASS  electrical   19 of 19 items passed, 264 s
+    PASS  slack        54 of 54 items passed, 267 s
+    PASS  drc          3 of 3 items passed, 955 s
+    PASS  ir           2 of 2 items passed, 1164 s
+    PASS  mutants      2 of 2 items passed, 1203 s
+    SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``e22563a``
+     - ``f6fe463``
+   * - Setup slack, SS
+     - +32.5 ps
+     - +25.0 ps
+   * - Hold slack
+     - +5.3 ps
+     - +11.3 ps
+   * - Cell area
+     - 6,277 um2
+     - 6,605 um2
+   * - Static IR drop at 1x peak power, VDD / VSS
+     - 0.64%
+     - 0.57% / 0.58% (limit 0.8%)
+   * - Power of the workload
+     - 23.9 mW
+     - 24.1 mW
+   * - Lines and branches covered
+     - 99.4%, 99.1%
+     - 99.4%, 99.1%
+   * - Mutants caught
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+
+DRC again ran on 36 of the 143 windows, and the payload macros were again taken as their LEF pins.
