@@ -107,6 +107,39 @@ The merge holds ``MERGE_DEPTH`` beats for each slice. A beat's credit returns to
 cycles after the slice sent it, and a two-beat packet needs one credit more, so five slots keep one
 slice at one beat a cycle (:doc:`merge`).
 
+The outlines below are those of the built floorplans. The slice's width follows from its
+synthesized cells, scan flops included, at 56% of the core clear of its two macros and their halos.
+The top's outline follows from the slice array and the strips on either side of it
+(:doc:`floorplan_top`), so its own cells fill less of its free core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Cells at the start
+     - Starting utilization
+   * - ``rob_slice``
+     - 107.904 x 129.600
+     - 13,984
+     - 5,757 um2 in 10,187 um2 clear of the macros
+     - 56.5%
+   * - ``rob_top``
+     - 410.688 x 282.690, slice array 221.952 x 265.344
+     - 116,097
+     - 8,766 um2 in 42,155 um2 clear of the slices and macros
+     - 20.8%
+
+The figures come from ``make targets`` on the floorplans of commit ``f6fe463``.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit ``19a55cb``, the last change being the reset of the commit stream's
+framing bits that the gate-level reset check called for. A later change needs a reason from a
+report, a review or a failing test, and is recorded in :doc:`design_review` or ``runs/``.
+
 Partition boundary
 ------------------
 

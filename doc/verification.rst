@@ -408,6 +408,110 @@ sign-off configuration.
      - It needs a macro that returns other data than the march wrote. The macro models return what
        was written, and the bench does not reach inside the design to corrupt one.
 
+Gate-level checks
+-----------------
+
+Two checks run on the routed netlists in the four-state simulator, with the kit's cell models and
+without timing: the slice alone, and the top with four copies of the slice's netlist. The kit
+models only the regular threshold, so the other flavours are simulated as their regular twins. The
+macros take the bench's models. Each check prints one summary line and exits non-zero on any miss
+(``make scan-flush-slice``, ``scan-flush-top``, ``reset-check-slice``, ``reset-check-top``, or
+``make gatesim`` for all four).
+
+A script traces every chain back from its scan output through QN and SI pins, buffers, inverters
+and partition pins, and gives the testbench each chain's length, polarity and clock. It fails when
+a chain starts anywhere but its own scan input, holds no flop, mixes clocks or runs on another
+clock than the chain plan of the chapter Interface, or when a scan flop lies on no chain. With
+``scan_en`` and ``test_mode`` high, ``clk`` at 5 ns and ``reg_clk`` at half that rate, so that a
+chain shifted by the wrong clock fails, a random bit enters every chain at each falling edge of its
+clock. Each scan output must give the bit that entered its chain one chain length earlier, inverted
+where the chain inverts, for at least 256 shifts after the chain is full. The slice's pass-throughs
+must follow their inputs within the cycle, and in the top the east slices' ``scan_fwd`` and
+``scan_out[7:4]``, whose inputs the top ties low, must stay at 0. Stage order is not checked, since
+a flush cannot see two swapped stages.
+
+For the reset check both resets are held low for 16 ``clk`` cycles with both clocks running and
+every input idle, then released. The run goes on for 200 cycles in the slice and 2,100 in the top,
+and the outputs are sampled at every falling edge of ``clk``. In the top, ``in_ready`` must also
+stay low for 2,047 to 2,064 cycles after ``rst_n`` rises. Each reset alone and a reset in the middle
+of traffic are left to the RTL runs ``core_reset`` and ``reg_reset``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``rob_top``
+     - ``rob_slice``
+     - Rule
+   * - Reset value
+     - ``in_ready``, ``nack_valid``, ``cm_valid``, ``cm_first``, ``cm_last``, ``axil_awready``,
+       ``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid``
+     - ``cmt_valid``, ``cmt_first``, ``cmt_last``, ``cmt_drained``, bit 0 of ``ret_credit``,
+       ``ret_hold``, ``ret_park`` and ``ret_bist_busy``, ``ret_bist_fail[1:0]``
+     - 0 from the first rising edge with the reset low
+   * - Control
+     - those above, ``axil_bresp``, ``axil_rresp``
+     - those above, every ``ret_*`` bit, ``cmt_credit_fwd``, ``arr_fwd_valid``, ``arr_fwd_first``,
+       ``arr_fwd_last``, the valid, framing and ``drained`` bits of ``cmt_fwd_out``,
+       ``rst_n_fwd``, ``test_mode_fwd``, ``scan_en_fwd``, ``bist_start_fwd``
+     - known in every cycle after the release
+   * - Data
+     - ``nack_origin``, ``nack_seq`` (``nack_valid``), the other ``cm_*`` fields (``cm_valid``),
+       ``axil_rdata`` (``axil_rvalid``)
+     - the other ``cmt_*``, ``cmt_fwd_out_*`` and ``arr_fwd_*`` outputs (the valid of their bus)
+     - known whenever the valid is high
+   * - Test
+     - ``scan_out``
+     - ``scan_out``, ``scan_fwd``
+     - not judged, because outside shift they carry a chain's last flop
+
+``make gatesim-bad`` makes four faulty copies of the netlists and passes only when each check fails
+on its copy: a scan input of a slice flop tied low, a scan enable of a slice flop and of a
+``reg_clk`` flop of the top tied low, and the flop behind the slice's ``cmt_valid`` without its
+reset.
+
+Target figures
+--------------
+
+``make targets`` measures the targets that the sign-off command does not, from the built floorplans,
+the final DEFs, the top's sign-off IR results and the logs of the bench runs ``workload`` and
+``line_rate``, and prints one row per figure. It fails on any figure over its target and on any
+input that is missing, cut short or not understood. ``make targets-bad`` feeds it altered copies (a
+slice moved to narrow a channel, a pin moved off its edge, cells swapped to SLVT, a larger drop in
+the IR results, a lower rate) and passes only when each check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Counted as
+     - Target
+   * - Starting utilization
+     - core cells (scan flops in, taps, fill and tie cells out) over the core less the macros,
+       slices and their halos, from each level's floorplan DEF
+     - 56% within one point in the slice, reported for the top
+   * - Channels
+     - gaps between neighbouring slices in the top's final DEF, with the slices in line
+     - 6 to 10 um
+   * - Pin edges
+     - each slice pin on the edge that the floorplan check's rules give it, and each top port on
+       the edge of its name, south ports west of the slice array
+     - every pin
+   * - SLVT share
+     - logic cells of the final DEFs with taps, fill and decap left out; the block counts the top's
+       own cells and four slices
+     - at most 28% at every level
+   * - IR drop per instance
+     - worst drop of the top's sign-off results inside each slice, plus the slice's own worst drop;
+       the top's own logic is everything outside the slices
+     - 1.6% top grid and 0.8% inside a slice, at the peak power
+   * - Rates
+     - figure lines of the runs ``workload`` and ``line_rate``
+     - at least 99.5%
+   * - Early commit
+     - the bench's own latency check in the same two runs
+     - at most 10 cycles
+
 Running
 -------
 
