@@ -159,6 +159,11 @@ slice's timing views are written from a copy of the file without the driving cel
 view would otherwise count the clock driver into every arc. The sign-off configuration of the slice
 holds every port to the same half period.
 
+Every output's slew is bounded at 160 ps, half the library's 320 ps. An output net goes on through
+the channel into the neighbour's input or into the top, and neither the slice alone nor the top can
+see the whole net. The bound leaves the rest of the 320 ps to the channel and the load beyond it
+(``runs/slice_edge_drive.rst``).
+
 The half period follows from the pipeline's latency. The top's steering register (edge 4) drives
 the slice input register (edge 5) in the next cycle, and an east slice receives the row's arrival
 bus through its west neighbour's pass-through within that cycle. The same slice design serves both
