@@ -1,6 +1,7 @@
 # The tree builder spends skew on setup unless -max_skew bounds it, and copies clock gates unless told
-# not to, so each gate stays one cell on the tree.
-set clock_tree_options [list -max_skew $clock_skew_limit -no_gate_clones]
+# not to, so each gate stays one cell on the tree. Its default slew aim left 41 register clock pins
+# at 71 ps at the typical corner, over sign-off's 60 ps, so the sinks get a limit of their own.
+set clock_tree_options [list -max_skew $clock_skew_limit -no_gate_clones -max_sink_slew $clock_sink_slew]
 
 # The kit has no diode cell, so antennas may only be bridged to a higher layer.
 proc repair_antennas_by_bridges {} {
