@@ -176,8 +176,8 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch [microns $m7_pitch] -
   -spacing [expr {[microns $m7_pitch] / 2 - $m7_width}] -starts_with POWER
 
 # M8 and M9 mesh under the bumps
-# Straps alternate VDD and VSS every 5 um and each bump sits midway between a VDD and a VSS strap,
-# so a 16 um pad covers two straps of its own net on each layer.
+# Straps alternate VDD and VSS every half pitch and each bump sits midway between a VDD and a VSS
+# strap, so a 16 um pad covers several straps of its own net on each layer.
 set bump_step [dbu $bump_pitch]
 set bump_columns [expr {$die_width / $bump_step}]
 set bump_rows [expr {$die_height / $bump_step}]
@@ -249,9 +249,16 @@ for {set row 0} {$row < $bump_rows} {incr row} {
     set x [expr {$bump_x0 + $bump_column * $bump_step}]
     set y [expr {$bump_y0 + $row * $bump_step}]
     puts $bumps "$net\t[microns $x]\t[microns $y]"
-    set points [strap_points $net M9 [expr {$x - $pad_half}] [expr {$x + $pad_half}] $y $y]
-    if {[llength $points] < 2} {
-      error "floorplan: the bump at [microns $x] [microns $y] covers [llength $points] $net straps on M9"
+    # The pad meets its straps over its whole height, so each strap under it is fed every 2 um.
+    # A single point on each strap put the first sign-off's drop at 3.2%.
+    set points {}
+    for {set step -$pad_half} {$step <= $pad_half} {incr step [dbu $pad_feed_step]} {
+      lappend points {*}[strap_points $net M9 [expr {$x - $pad_half}] [expr {$x + $pad_half}] \
+        [expr {$y + $step}] [expr {$y + $step}]]
+    }
+    set straps [llength [lsort -unique [lmap point $points {lindex $point 0}]]]
+    if {$straps < 2} {
+      error "floorplan: the bump at [microns $x] [microns $y] covers $straps $net straps on M9"
     }
     foreach point $points {
       dict lappend sources $net "\[\"M9\", [microns [lindex $point 0]], [microns [lindex $point 1]]\]"
