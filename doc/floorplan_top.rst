@@ -225,16 +225,18 @@ Power grid
      - whole die, over the slices
    * - M8
      - east to west
-     - 1.6
-     - 10.0, VSS half a pitch from VDD
+     - 1.4
+     - 5.0, VSS half a pitch from VDD
      - whole die
    * - M9
      - north to south
-     - 1.6
-     - 10.0, VSS half a pitch from VDD
+     - 1.4
+     - 5.0, VSS half a pitch from VDD
      - whole die
 
-M8 and M9 carry power only. The first VDD strap on M7 lies a quarter pitch east of the array's west
+M8 and M9 carry power only. They have the same 0.4 ohm a square as the layers below, so their
+straps are as wide as the 1 um spacing of wide metal allows at this pitch. With 1.6 um straps every
+10 um the top's first sign-off read 3.2% of drop (``runs/top_signoff.rst``). The first VDD strap on M7 lies a quarter pitch east of the array's west
 edge, so no strap runs along a slice edge. Vias between M6 and M7 and between M7 and M8 are placed
 with a cut pitch of 0.078 um, and between M8 and M9 with 0.114 um, because the default via arrays
 above M6 break the cut spacing rules. The window macros connect their M4 rails to the M5 straps
@@ -257,8 +259,9 @@ checkerboard over the whole block. On a die of 410.688 x 282.69 um they form 8 c
 grid. The bump at column i and row j is VDD when i + j is even.
 
 The M8 and M9 straps are offset so that every bump lies midway between a VDD and a VSS strap on
-each layer. A 16 um pad then covers two straps of its own net, 2.5 um and 7.5 um from its centre,
-and the floorplan stops if a bump covers fewer than two.
+each layer. A 16 um pad then covers three straps of its own net, and the floorplan stops if a bump
+covers fewer than two. The pad meets each of them over its whole height, so a feed point is placed
+every 2 um along each strap under the pad, 27 for each bump.
 
 The floorplan writes three files beside the database:
 
@@ -270,7 +273,8 @@ The floorplan writes three files beside the database:
    * - ``bumps.tsv``
      - net and centre of each bump
    * - ``power_sources.toml``
-     - the top's feed points for sign-off, one on each M9 strap of the bump's net under each pad
+     - the top's feed points for sign-off, every 2 um along each M9 strap of the bump's net under
+       each pad
    * - ``slice_power_sources.toml``
      - the slice's feed points for its own IR check, at every crossing of a top M7 strap with a
        slice M6 strap of the same net, in the slice's coordinates

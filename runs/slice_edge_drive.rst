@@ -39,22 +39,22 @@ flow against the slices' views.
 
    * - Figure
      - Before (``673f9c1``)
-     - After (``408c60d``)
+     - After (slice ``f6fe463``, top ``8767906``)
    * - Slice cells, flow's final count
      - 33,390
-     - 35,948
+     - 36,486
    * - Slice slack in the flow, setup SS / hold FF
      - +27.0 / +0.2 ps
-     - +20.7 / +8.0 ps
+     - +21.6 / +10.1 ps
    * - Top pins over the slew limit
      - 26 (sign-off, slow corner)
-     - 0 (flow's reports; sign-off below)
+     - 0 (sign-off, :doc:`top_signoff`)
    * - Top slack in the flow, setup SS / hold FF
      - not kept
-     - +6.3 / +7.3 ps
+     - +22.2 / +6.0 ps
    * - Flat timing, setup SS / hold SS / hold FF
      - +28.1 / +18.5 / +2.0 ps
-     - +1.0 / +20.4 / +6.8 ps
+     - +26.4 / +18.0 / +3.9 ps
 
-The flat setup figure is now the port path to ``scan_out[5]`` in ``func`` mode, with 10% of the
-period left outside, at +1.0 ps.
+The top of ``408c60d``, between the two, read +1.0 ps of flat setup on the port path to
+``scan_out[5]`` in ``func`` mode, with 10% of the period left outside.
