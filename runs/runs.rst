@@ -89,3 +89,12 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0 (router); no slew pin over the limit in the flow
      - 410.7 x 282.7 um
      - :doc:`slice_edge_drive`
+   * - top sign-off, first
+     - top 51,122 cells (flow count) with four slices
+     - whole sign-off, FAIL (structure, ir, clocks)
+     - +18.6 / 0 (sign-off)
+     - +3.7
+     - 0
+     - 0; IR 3.2% against 1.6%
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`

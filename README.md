@@ -15,49 +15,53 @@ database (`flow/top.mk`), reduced in size.
 
 ## Targets and results
 
-Slice figures come from the whole sign-off run of the routed slice at commit `e22563a`, which gave
-SIGNOFF PASS (`runs/slice_signoff.rst`); other rows name their run. "Sign-off" means the installed
-`signoff` command. The top's whole sign-off run has not been made yet.
+Figures come from the whole sign-off runs of the slice at commit `f6fe463` and of the top at
+`1f9aec2`, which reuses that slice, from the project's own scripts on the same build, and from
+the testbench. "Sign-off" means the installed `signoff` command. The slice gives SIGNOFF PASS
+(`runs/slice_signoff.rst`); the top gives SIGNOFF FAIL on one item, the IR drop on VSS (`runs/top_signoff.rst`), which
+`signoff/pending` lists.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 853 ps, slack >= 0 | slice +32.5 ps; top and slices flat +28.1 ps | slice sign-off; `make flat-timing` (routed, slow corner) |
-| Hold at SS and FF, 8 ps | slack >= 0 | slice +5.3 ps (FF); flat +2.0 ps (FF), +18.5 ps (SS) | slice sign-off; `make flat-timing` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 853 ps, slack >= 0 | slice +25.0 ps; top +25.0 ps; flat +26.4 ps | sign-off of each level; `make flat-timing` |
+| Hold at SS and FF, 8 ps | slack >= 0 | slice +11.3 ps; top +5.9 ps; flat +18.0 ps (SS), +3.9 ps (FF) | sign-off; `make flat-timing` |
 | Header rate | >= 99.5% of one every two cycles | 100% | bench run `workload` |
 | Beat rate | >= 99.5% of one a cycle | 100% | bench run `line_rate` |
 | Early commit, header to `cm_valid` | <= 10 cycles | 9 cycles, asserted in every run | testbench |
-| Cells, slice | 26,000 planned (limit 52,000) | 27,901 after synthesis, 33,392 placed | slice sign-off |
-| Cells, top's own | 16,000 planned (limit 32,000) | 33,846 after synthesis | `make synth-top` |
-| Starting utilization per partition | 56% | slice 56.0% | `make slice-check` |
-| Channels between slices | <= 10 um | 6.336 um (columns), 6.144 um (rows) | `make top-floorplan` |
-| SLVT share | <= 28% of cells | slice 1.3%, top 1.2% after synthesis | synthesis summary |
-| Static IR drop, slice share at 1x peak power | <= 0.8% | 0.64% | slice sign-off, fed at the M7 crossings |
-| Static IR drop, top share | <= 1.6% | not yet measured | |
-| DRC, LVS, routing | clean | slice clean (DRC on 36 of 143 windows) | slice sign-off |
-| Coverage, lines and branches | >= 90% | 99.4%, 99.1% | slice sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; slice 26 of 30, 19 of 20 | `signoff --only mutants` at the top; slice sign-off |
+| Cells, slice | 26,000 planned (limit 52,000) | 27,901 after synthesis, 36,486 routed | sign-off; flow |
+| Cells, top's own | 16,000 planned (locked limit 32,000, netlist up to 1.5 times) | 33,841 after synthesis, 52,730 routed | sign-off `size`; flow |
+| Starting utilization per partition | 56% | slice 56.5% | `make targets` |
+| Channels between slices | <= 10 um | 6.144 um, both ways | `make targets` |
+| SLVT share | <= 28% of cells at every level | slice 4.0%, top's own 7.5%, block 4.9% | `make targets` |
+| Static IR drop, slice share at 1x peak power | <= 0.8% | 0.58% | slice sign-off, fed at the M7 crossings |
+| Static IR drop, top grid at 1x peak power | <= 1.6% | VDD 1.13%, VSS 2.06% (miss); at the slice instances with their own drop, VSS 2.60 to 2.64% against 2.4% | top sign-off, fed at the bumps; `make targets` |
+| Power of the peak workload | | slice 24.1 mW, block 141.8 mW | sign-off, typical corner |
+| DRC, LVS, routing | clean | slice and top clean (DRC on a sample of windows) | sign-off |
+| Coverage, lines and branches | >= 90% | 99.5%, 99.3% | top sign-off, in CI |
+| Mutants caught | >= 85% of all, >= 70% of control | top 29 of 30, 19 of 20; slice 26 of 30, 19 of 20 | sign-off |
+| Scan flush and reset check of the routed netlists | every chain, no unknown control output | 24 of 24 chains, 24 of 24 outputs (top); 12 of 12, 52 of 52 (slice) | `make gatesim` |
 
 ## Status
 
 Closed: the specification and interface (`doc/`), the protocol models (`make model`), the reference
-model, the full RTL at its first size (`ENTRIES` = 24), the self-checking testbench (12 runs, both
-simulators), constraints for the modes `func`, `shift` and `bist` at both levels, synthesis and
-equivalence, the slice from floorplan to routed GDS with a whole sign-off run that gave SIGNOFF
-PASS, and the top placed and routed with its four slices and flat timing met at the slow corner.
+model, the RTL, frozen as of `19a55cb` (`doc/spec.rst`, section Sizes), the self-checking testbench
+(12 runs, both simulators), constraints for the modes `func`, `shift` and `bist` at both levels,
+synthesis and equivalence, both levels routed to GDS by `make`, the slice signed off, flat timing of
+the block met at every corner, the gate-level scan flush and reset check, and the own target
+figures (`make targets`).
 
 Open:
 
-- The top's whole sign-off run, and its IR drop and DRC. The top's layout is built by `make top-gds`
-  but has not been judged by the sign-off command.
-- Own scripts still missing: the scan shift simulation through every chain, the four-state check
-  of control outputs after reset on the final netlist, the SLVT and utilization report at the top,
-  and the IR drop of every slice instance.
+- The top's static IR drop on VSS: 2.06% against the top grid's 1.6% (VDD 1.13%). The wider M8 and
+  M9 mesh took both rails from 3.19%, but VSS still reaches the slices worse than VDD, for a cause
+  not yet found (`runs/top_signoff.rst`). Everything else in the top's whole run passed: timing,
+  electrical, clocks, DRC, LVS, routing, equivalence, power and the function checks.
 - The top's own logic is about twice the planned 16,000 cells, mostly the merge's buffers.
-- Pass-through wires cross the slice's compare logic; only their buffers are kept out of it
-  (`runs/slice_compare_fence.rst`).
+- Pass-through wires cross the slice's compare logic; their buffers and repeaters are kept out of
+  it (`runs/slice_compare_fence.rst`, `runs/slice_edge_drive.rst`).
 - Two mutants survive that no port can observe (`doc/verification.rst`).
-
-The slice is signed off; the block as a whole is not.
+- DRC runs on a sample of windows at each level, and the SRAM models carry no layout, so their
+  area is checked by their LEF pins alone.
 
 ## Use
 
@@ -65,31 +69,33 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's unit tests, the sign-off command's lock, design, bench and mutant checks, the
-slice through synthesis and placement with the floorplan check and equivalence, and the early
-sign-off checks of both levels; it closes with `N passed, N failed`. It took 25 to 33 minutes on 15
-cores, most of it in the slice's early check.
+It runs the model's unit tests, the sign-off command's lock, design, bench, mutant and coverage
+checks, the slice through synthesis and placement with the floorplan check and equivalence, and
+the early sign-off checks of both levels; it closes with `N passed, N failed`. Before the coverage
+step was added it took 25 to 33 minutes on 15 cores, most of it in the slice's early check.
 
-Other targets: `make bench` (the testbench in Verilator; `tools/sim.mk` adds the same runs in the
-four-state simulator), `make model`
-(the protocol models; installs rumur), `make synth-slice synth-top`, `make slice-gds`,
-`make top-gds`, `make flat-timing`, and `make signoff`, which builds every level to GDS and runs
-the sign-off command on each.
+`make signoff` builds every level from a clean checkout to GDS, runs flat timing at every corner,
+the gate-level scan flush and reset check with their faulty copies (`make gatesim`,
+`make gatesim-bad`), the sign-off command on the slice and then on the top, and the own target
+figures with theirs (`make targets`, `make targets-bad`). Other targets: `make bench` (the
+testbench in Verilator; `tools/sim.mk` adds the same runs in the four-state simulator),
+`make model` (the protocol models; installs rumur), `make synth-slice synth-top`, `make slice-gds`,
+`make top-gds`, `make flat-timing`, `make slice-picture top-picture`.
 
 Needed on the machine: the sign-off command `signoff`, Verilator, Yosys, OpenROAD, KLayout, Python 3
-with pytest, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the four tools that
-`tools/README.rst` lists with the steps that each runs.
+with pytest, ImageMagick, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the four
+tools that `tools/README.rst` lists with the steps that each runs.
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | testbench and the macros' simulation models |
+| `tb/` | testbench, gate-level scan and reset testbenches, the macros' simulation models |
 | `model/` | reference model, its tests, protocol models |
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | floorplan, placement, clock tree, routing and view scripts |
-| `scripts/` | floorplan check, pictures, GDS merge, flat timing |
+| `scripts/` | floorplan check, target figures, pictures, GDS merge, flat timing |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design descriptions read by the sign-off command |
