@@ -98,3 +98,21 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0; IR 3.2% against 1.6%
      - 410.7 x 282.7 um
      - :doc:`top_signoff`
+   * - slice sign-off, second
+     - slice 36,486 cells (flow count)
+     - whole sign-off, PASS
+     - +25.0 / 0 (sign-off)
+     - +11.3
+     - 0
+     - 0
+     - 107.9 x 129.6 um, 56.5% start
+     - :doc:`slice_signoff`
+   * - top sign-off, second
+     - top 52,730 cells (flow count) with four slices
+     - whole sign-off, FAIL (ir, VSS)
+     - +25.0 / 0 (sign-off)
+     - +5.9
+     - 0
+     - 0; IR VDD 1.13%, VSS 2.06% against 1.6%
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`
