@@ -168,12 +168,40 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 {*}$m5_strap
 add_pdn_stripe -grid top -layer M6 {*}$m6_strap
 
-# M7 over the whole die, VSS half a pitch from VDD, the first VDD a quarter pitch into the array
-# Strap offsets count from the core's corner.
+# M7 over the whole die in pairs, a VDD strap and a VSS strap side by side, one pair over the middle
+# of each slice column
+# The top's drop analysis takes a slice's current in at the middle of each of its M6 pins, so each
+# net wants a strap of its own near that line. With VSS straps half a pitch from VDD, the middle of
+# the VSS pins lay 6.3 um from the nearest VSS strap along a 0.288 um pin, and the second whole
+# sign-off read 2.06% on VSS against 1.13% on VDD. Strap centres stay on the grid counted from the
+# core's corner, and offsets give the strap's centre.
 set core_x0 [dbu $core_margin]
-set m7_offset [expr {(($array_x - $core_x0 + $m7_pitch / 4) % $m7_pitch) / $grid * $grid}]
+set pin_middles {}
+foreach mterm [$slice_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend pin_middles [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+set pin_middles [lsort -unique -integer $pin_middles]
+if {[llength $pin_middles] != 1} {
+  error "floorplan: the slice's M6 supply pins have [llength $pin_middles] middles, not one"
+}
+set pair_step [dbu [expr {$m7_width + $m7_pair_spacing}]]
+if {$pair_step % $grid} {
+  error "floorplan: the M7 pair step of [microns $pair_step] um is off the $track_grid um grid"
+}
+set pair_vdd [expr {$array_x + [lindex $pin_middles 0] - $pair_step / 2}]
+set pair_vdd [expr {$core_x0 + int(round(double($pair_vdd - $core_x0) / $grid)) * $grid}]
+set m7_offset [expr {($pair_vdd - $core_x0) % $m7_pitch}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch [microns $m7_pitch] -offset [microns $m7_offset] \
-  -spacing [expr {[microns $m7_pitch] / 2 - $m7_width}] -starts_with POWER
+  -spacing $m7_pair_spacing -starts_with POWER
 
 # M8 and M9 mesh under the bumps
 # Straps alternate VDD and VSS every half pitch and each bump sits midway between a VDD and a VSS

@@ -52,6 +52,8 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_width 0.544
 set m7_pitch_range {9.0 13.0}
+# between the VDD and the VSS strap of an M7 pair; width plus gap is a whole number of 0.192 um steps
+set m7_pair_spacing 0.416
 # M8 and M9 have the same 0.4 ohm a square as the lower layers, so the mesh takes 1.4 um straps
 # every 2.5 um, which leaves the 1 um that wide straps must keep apart. With 1.6 um every 5 um the
 # first sign-off read 3.2% of drop against the grid's 1.6%.
