@@ -221,7 +221,7 @@ Power grid
    * - M7
      - north to south
      - 0.544
-     - 12.672, VSS half a pitch from VDD
+     - 12.672, VSS 0.96 um east of VDD
      - whole die, over the slices
    * - M8
      - east to west
@@ -236,8 +236,12 @@ Power grid
 
 M8 and M9 carry power only. They have the same 0.4 ohm a square as the layers below, so their
 straps are as wide as the 1 um spacing of wide metal allows at this pitch. With 1.6 um straps every
-10 um the top's first sign-off read 3.2% of drop (``runs/top_signoff.rst``). The first VDD strap on M7 lies a quarter pitch east of the array's west
-edge, so no strap runs along a slice edge. Vias between M6 and M7 and between M7 and M8 are placed
+10 um the top's first sign-off read 3.2% of drop (``runs/top_signoff.rst``). On M7 the VDD and VSS straps stand in pairs, 0.96 um apart centre to centre,
+and one pair sits over the middle of each slice column. The top's drop analysis takes a slice's
+current in at the middle of each of its M6 pins, so each net needs a strap near that line: with VSS
+straps half a pitch from VDD, the middle of each VSS pin lay 6.3 um from a VSS strap along a
+0.288 um pin, and the second whole sign-off read 2.06% on VSS against 1.13% on VDD
+(``runs/top_signoff.rst``). No strap runs along a slice edge. Vias between M6 and M7 and between M7 and M8 are placed
 with a cut pitch of 0.078 um, and between M8 and M9 with 0.114 um, because the default via arrays
 above M6 break the cut spacing rules. The window macros connect their M4 rails to the M5 straps
 that cross them. A slice takes its supply from the M7 straps onto its own M6 straps, through a
@@ -413,6 +417,7 @@ The floorplan stops with an error when any of the following holds:
 - no M7 strap pitch allows a channel of 10 um or less,
 - a port matches none of the edge patterns,
 - a bump covers fewer than two straps of its net,
+- the slice's M6 supply pins do not share one middle line, or the M7 pair step is off the grid,
 - no M7 strap crosses a slice M6 strap of either net,
 - a register has no scan twin.
 
