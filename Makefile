@@ -20,25 +20,38 @@ include tools/pnr_top.mk
 include tools/equiv.mk
 
 # continuous integration: every step runs, and the tally closes the log
+# The steps run in two lanes side by side, each step after the one it needs: the function checks
+# and the top's early check in one, the slice's placement and the checks that read it in the other.
 CI_DIR = $(BUILD)/ci
-CI_JOBS ?= 8
-CI_STEPS = model-test ci-function-top ci-function-slice slice-place slice-check ci-equiv-slice ci-early-slice ci-early-top
+CI_JOBS ?= 6
+CI_LANE_FUNCTION = model-test ci-function-top ci-function-slice ci-early-top
+CI_LANE_LAYOUT = slice-place slice-check ci-equiv-slice ci-early-slice
 
 .PHONY: ci ci-function-top ci-function-slice ci-equiv-slice ci-early-slice ci-early-top
 
-ci:
-	@mkdir -p $(CI_DIR); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+define ci_lane
+	for step in $(1); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=PASS; \
+	    verdict=PASS; \
 	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; tail -n 40 $(CI_DIR)/$$step.log; \
+	    verdict=FAIL; tail -n 40 $(CI_DIR)/$$step.log; \
 	  fi; \
-	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	  echo "ci: $$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done > $(CI_DIR)/$(2).tally 2>&1
+endef
+
+ci:
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.tally; \
+	{ $(call ci_lane,$(CI_LANE_FUNCTION),function); } & \
+	{ $(call ci_lane,$(CI_LANE_LAYOUT),layout); } & \
+	wait; \
+	cat $(CI_DIR)/function.tally $(CI_DIR)/layout.tally; \
+	passed=$$(cat $(CI_DIR)/*.tally | grep -c '^ci: PASS '); \
+	failed=$$(cat $(CI_DIR)/*.tally | grep -c '^ci: FAIL '); \
+	steps=$$(echo $(CI_LANE_FUNCTION) $(CI_LANE_LAYOUT) | wc -w); \
+	echo "$$passed passed, $$failed failed of $$steps steps"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $$steps ]
 
 ci-function-top:
 	signoff run signoff/rob_top.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-function
