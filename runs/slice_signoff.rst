@@ -85,3 +85,22 @@ After the edge-drive changes (:doc:`slice_edge_drive`), the slice was routed aga
      - 26 of 30, 19 of 20
 
 DRC again ran on 36 of the 143 windows, and the payload macros were again taken as their LEF pins.
+
+Third whole run
+---------------
+
+The top's M7 straps now stand in VDD and VSS pairs, one pair over the middle of each slice column
+(commit ``5492f13``, :doc:`top_signoff`). That moves the points where the top feeds the slice, so
+``signoff/rob_slice.sources.toml`` was renewed and the unchanged routed slice of ``f6fe463`` was run
+whole again with ``--record``. It took 41 minutes with 8 jobs, beside the top's flow::
+
+    PASS  slack        54 of 54 items passed, 801 s
+    PASS  drc          3 of 3 items passed, 1387 s
+    PASS  ir           2 of 2 items passed, 1515 s
+    PASS  mutants      2 of 2 items passed, 1595 s
+    PASS  clocks       15 of 15 items passed, 2482 s
+    SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, levels, goals, faults, record
+
+Every figure equals the second run's but the drop: VDD 0.555% (3.88 mV at
+``u_payload_low.u_macro``) and VSS 0.539% (3.77 mV at ``u_payload_high.u_macro``), against 0.8%,
+now with 135 feed points for each net (135 and 120 before).
