@@ -17,7 +17,7 @@ top_env = PLATFORM_DIR=$(TOP_PLATFORM) RESULTS_DIR=$(TOP_BUILD) REPORTS_DIR=$(TO
 # from the clock tree on, hold is repaired at the fast corner too
 top_tree_env = $(top_env) CORNERS="slow fast"
 
-.PHONY: slice-views top-floorplan top-place top-cts top-global-route top-route top-final top-gds top-picture \
+.PHONY: slice-views top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-picture \
   flat-timing flat-timing-place
 
 # A stage runs again only when the content of one of its inputs changed. Its digest file is
@@ -128,10 +128,25 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.digest
 
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb ;
 
+# ECO on the routed design: buffers in front of inputs past their slew limit on extracted wires
+top-eco: $(TOP_BUILD)/5_eco.odb
+
+$(TOP_BUILD)/5_eco.digest: flow/lib.tcl flow/rob_top/setup.tcl flow/rob_top/eco.tcl $(TOP_BUILD)/5_route.odb \
+  $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIBS)
+	$(call content_digest)
+
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco.digest
+	$(top_tree_env) $(call top_pnr,flow/rob_top/eco.tcl,$(TOP_BUILD)/logs/5_eco.log)
+	@grep -E '^(5_eco|eco|limit violators|router violations)[ :]' $(TOP_BUILD)/logs/5_eco.log
+	$(call top_zero_count,$(TOP_BUILD)/logs/5_eco.log,limit violators)
+	$(call top_zero_count,$(TOP_BUILD)/logs/5_eco.log,router violations)
+
+$(TOP_BUILD)/5_eco.def: $(TOP_BUILD)/5_eco.odb ;
+
 # fill, supplies, the final database and timing on extracted wires
 top-final: $(TOP_BUILD)/final.odb
 
-$(TOP_BUILD)/final.digest: flow/lib.tcl flow/rob_top/setup.tcl flow/rob_top/final.tcl $(TOP_BUILD)/5_route.odb \
+$(TOP_BUILD)/final.digest: flow/lib.tcl flow/rob_top/setup.tcl flow/rob_top/final.tcl $(TOP_BUILD)/5_eco.odb \
   $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIBS)
 	$(call content_digest)
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 5_route
+read_stage 5_eco
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
