@@ -386,6 +386,13 @@ flow. Detailed routing must end with no violation. Hold at the fast corner reads
 on the extracted wires than on the global routes, so the routed design is repaired once more on
 its own extraction.
 
+An ECO stage follows on the routed database. It extracts the wires again and puts a buffer halfway
+between driver and load in front of each input that is past its slew limit; only the new buffers
+are legalised, and only the nets that changed are routed again. It stops the flow unless no slew,
+capacitance or fanout limit is past on the new extraction and the router reports no violation. The
+third whole sign-off of the top found one such input, at the end of a 264 um wire that the detailed
+route had taken round the north-east corner (``runs/top_signoff.rst``).
+
 The final step fills the rows with filler cells of every threshold flavour, since a gap takes the
 implant of the cells beside it, connects every supply pin and checks the wiring. The final database
 and its DEF are written before the parasitics are extracted, because the extraction drops the
@@ -425,5 +432,6 @@ Both supply nets are checked for connectivity after the grid is built. The scan 
 flip-flop hangs on a clock that has no chains, when a clock has no flip-flops, or when a chain input
 already drives a pin. The clock tree stops when a window macro is clocked by anything but ``clk``.
 Global and detailed routing stop a stage on any overflow in the router's last congestion table, a
-missing table, any router violation or antenna violation, and the final step on any wiring fault.
+missing table, any router violation or antenna violation, the ECO stage on any pin past a limit,
+and the final step on any wiring fault.
 The GDS stops when a used cell other than a window macro has no layout.

@@ -107,3 +107,123 @@ on VDD and 2.0 to 2.1% on VSS, while the top's own cells read 1.13% and 1.52%, s
 slices worse than VDD does. The cause is not yet found. The slice's own IR check has 120 VSS feed
 points at the M7 crossings against 135 for VDD, which alone does not explain a factor of two. The
 miss stands in ``signoff/pending`` with its figure.
+
+Cause of the VSS drop
+---------------------
+
+The drop analysis gives a slice one current node per supply net and joins it to the middle of each
+of the slice's fifteen M6 pins of that net, so a slice's current enters the top's grid at the
+slice's centre line. In the second run the top's VDD M7 straps passed 0.22 um from that line, but
+its VSS straps stood half a pitch away, 6.1 and 6.6 um on either side. About 2.3 mA a pin then ran
+along a 0.288 um M6 pin of 0.38 ohm a square to the nearest VSS strap: some 4 ohm, or 9 to 10 mV,
+which is the difference between the two nets at the slices. The M7 straps now stand in pairs, VDD
+and VSS 0.96 um apart, with one pair over the middle of each slice column (commit ``5492f13``). The
+strap pitch and the number of straps are unchanged; the slice's feed points moved with them and its
+own run was made again (:doc:`slice_signoff`, third run).
+
+Third whole run
+---------------
+
+The top was routed again at ``5492f13`` and run whole with ``--record`` after the slice's third
+run. It took 56 minutes with 10 jobs. The drop now passes on both nets; the pending row for VSS,
+which the run still read, made ``ir`` fail for having nothing under it, and one new slew miss
+failed ``electrical``::
+
+    FAIL  electrical   10 of 19 items passed, 1660 s
+            fail slew/func/SS: 1 pins over; worst rebuffer1743/A 0.4092 ns (at most 0.32)
+    PASS  slack        54 of 54 items passed, 1665 s
+    PASS  drc          3 of 3 items passed, 2934 s
+    PASS  clocks       24 of 24 items passed, 3196 s
+    FAIL  ir           2 of 3 items passed, 3335 s
+            fail pending/drop/VSS: nothing fails under the pending row rob_top:ir:drop/VSS: remove the row
+    SIGNOFF FAIL rob_top (not signed off): 28 passed; failed: ir, electrical; not applicable: frozen, antenna, faults, record
+
+The same six slew items failed in ``shift`` and ``bist`` on the same pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Third run
+   * - IR drop VDD / VSS, 1x peak power
+     - 1.13% / 2.06%
+     - 1.08% / 1.19% (limit 1.6%)
+   * - IR drop at the slice instances, top grid and inside (``make targets``)
+     - VSS 2.60 to 2.64%
+     - VDD 1.50 to 1.64%, VSS 1.59 to 1.62% (limit 2.4%)
+   * - Setup slack, SS
+     - +25.0 ps
+     - +19.2 ps (``cm_ready`` to ``u_merge.out_beat[416]``)
+   * - Hold slack
+     - +5.9 ps
+     - +6.0 ps
+   * - Power of the workload
+     - 141.8 mW
+     - 141.1 mW
+
+The ``make targets`` figures of this column come from a run of ``signoff run --only ir`` on the same
+layout, which gave the same two drops.
+
+``rebuffer1743/A`` sat at the end of a 264 um wire that the detailed route took round the crowded
+north-east corner, from the east strip up to five merge registers of slice 3 in the north margin;
+the repair on extraction had started and ended with it. The flow's own report at the route stage
+listed the pin, but no make rule read it. A scripted ECO stage on the routed database now buffers
+each such input halfway from its driver, routes only the changed nets, and stops make unless no
+limit is past (commit ``eec4bd1``): here two wires of 57 and 56 um.
+
+Fed the same routed database with a copy of the SDC that adds ``set_max_capacitance 2`` on the
+design, the stage stopped with an error that lists the drivers over that limit, as it should.
+
+Fourth whole run
+----------------
+
+With the ECO stage in the flow and the stale pending row taken out, the top was routed again at
+``eec4bd1`` (the route itself unchanged, one buffer added by the ECO) and run whole with
+``--record`` after the slice's third run. It took 60 minutes with 10 jobs and passed::
+
+    PASS  electrical   19 of 19 items passed, 1765 s
+    PASS  slack        54 of 54 items passed, 1774 s
+    PASS  ir           2 of 2 items passed, 1902 s
+    PASS  drc          3 of 3 items passed, 3052 s
+    PASS  clocks       24 of 24 items passed, 3485 s
+    PASS  routing      6 of 6 items passed, 3559 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Levels found the slice's third run PASS on the same GDS and RTL. DRC ran on 244 of the die's 1,218
+windows, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run
+   * - Setup slack, SS
+     - +19.3 ps (``cm_ready`` to ``u_merge.out_beat[416]``)
+   * - Hold slack
+     - +6.0 ps
+   * - Worst slew, SS
+     - 258.8 ps at ``u_merge.g_slice[1].g_slot[3].slot_beat[131]`` (limit 320)
+   * - Port register skew, SS, ``clk`` / ``reg_clk``
+     - 17.0 ps (limit 42.65) / 0.7 ps (limit 85.3)
+   * - Register clock slew, TT
+     - 39.7 ps (limit 60)
+   * - IR drop VDD / VSS, 1x peak power
+     - 1.08% / 1.19% (limit 1.6%)
+   * - IR drop at the slice instances, top grid and inside (``make targets``)
+     - VDD 1.50 to 1.64%, VSS 1.59 to 1.62% (limit 2.4%)
+   * - Power of the workload, typical corner
+     - 141.1 mW
+   * - Placed cells of the top, flow count
+     - 51,636
+   * - Lines and branches covered
+     - 99.5%, 99.3%
+   * - Mutants caught
+     - 29 of 30, 19 of 20
+
+Flat timing of the same layout with its four slices (``make flat-timing``): setup +14.4 ps at the
+slow corner, hold +6.6 ps at the slow, +4.0 ps at the fast and +10.8 ps at the typical corner. The
+gate-level scan flush and reset check passed again on the routed netlists (24 of 24 chains and 24
+of 24 outputs at the top, 12 of 12 and 52 of 52 in the slice), and their four faulty copies were
+caught. ``make targets`` passed 29 figures with one reported only.
