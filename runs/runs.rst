@@ -116,3 +116,30 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0; IR VDD 1.13%, VSS 2.06% against 1.6%
      - 410.7 x 282.7 um
      - :doc:`top_signoff`
+   * - slice sign-off, third
+     - slice 36,486 cells (flow count), fed at the paired M7 straps
+     - whole sign-off, PASS
+     - +25.0 / 0 (sign-off)
+     - +11.3
+     - 0
+     - 0; IR 0.555% / 0.539%
+     - 107.9 x 129.6 um, 56.5% start
+     - :doc:`slice_signoff`
+   * - top sign-off, third
+     - top 51,635 cells (flow count), paired M7 straps
+     - whole sign-off, FAIL (electrical, one slew pin; stale pending row)
+     - +19.2 / 0 (sign-off)
+     - +6.0
+     - 0
+     - 0; IR VDD 1.08%, VSS 1.19%
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`
+   * - top sign-off, fourth
+     - top 51,636 cells (flow count), ECO stage
+     - whole sign-off, PASS
+     - +19.3 / 0 (sign-off)
+     - +6.0
+     - 0
+     - 0; IR VDD 1.08%, VSS 1.19%
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`
