@@ -22,8 +22,12 @@ include tools/equiv.mk
 # continuous integration: every step runs, and the tally closes the log
 # The steps run in two lanes side by side, each step after the one it needs: the function checks
 # and the top's early check in one, the slice's placement and the checks that read it in the other.
+# The slice's early check, whose exception proofs take most of the run, gets the larger share of
+# the jobs.
 CI_DIR = $(BUILD)/ci
-CI_JOBS ?= 6
+CI_JOBS ?= 8
+CI_JOBS_FUNCTION ?= 5
+CI_JOBS_LAYOUT ?= 10
 CI_LANE_FUNCTION = model-test ci-function-top ci-function-slice ci-early-top
 CI_LANE_LAYOUT = slice-place slice-check ci-equiv-slice ci-early-slice
 
@@ -32,7 +36,7 @@ CI_LANE_LAYOUT = slice-place slice-check ci-equiv-slice ci-early-slice
 define ci_lane
 	for step in $(1); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step CI_JOBS=$(3) > $(CI_DIR)/$$step.log 2>&1; then \
 	    verdict=PASS; \
 	  else \
 	    verdict=FAIL; tail -n 40 $(CI_DIR)/$$step.log; \
@@ -43,8 +47,8 @@ endef
 
 ci:
 	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.tally; \
-	{ $(call ci_lane,$(CI_LANE_FUNCTION),function); } & \
-	{ $(call ci_lane,$(CI_LANE_LAYOUT),layout); } & \
+	{ $(call ci_lane,$(CI_LANE_FUNCTION),function,$(CI_JOBS_FUNCTION)); } & \
+	{ $(call ci_lane,$(CI_LANE_LAYOUT),layout,$(CI_JOBS_LAYOUT)); } & \
 	wait; \
 	cat $(CI_DIR)/function.tally $(CI_DIR)/layout.tally; \
 	passed=$$(cat $(CI_DIR)/*.tally | grep -c '^ci: PASS '); \
