@@ -15,27 +15,27 @@ database (`flow/top.mk`), reduced in size.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of the slice at commit `f6fe463` and of the top at
-`1f9aec2`, which reuses that slice, from the project's own scripts on the same build, and from
-the testbench. "Sign-off" means the installed `signoff` command. The slice gives SIGNOFF PASS
-(`runs/slice_signoff.rst`); the top gives SIGNOFF FAIL on one item, the IR drop on VSS (`runs/top_signoff.rst`), which
-`signoff/pending` lists.
+Figures come from the whole sign-off runs of the slice (routed at commit `f6fe463`, fed at the
+top's M7 straps of `5492f13`) and of the top at `eec4bd1`, which reuses that slice, from the
+project's own scripts on the same build, and from the testbench. "Sign-off" means the installed
+`signoff` command. Both levels give SIGNOFF PASS (`runs/slice_signoff.rst`, third run;
+`runs/top_signoff.rst`, fourth run), and `signoff/pending` is empty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 853 ps, slack >= 0 | slice +25.0 ps; top +25.0 ps; flat +26.4 ps | sign-off of each level; `make flat-timing` |
-| Hold at SS and FF, 8 ps | slack >= 0 | slice +11.3 ps; top +5.9 ps; flat +18.0 ps (SS), +3.9 ps (FF) | sign-off; `make flat-timing` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 853 ps, slack >= 0 | slice +25.0 ps; top +19.3 ps; flat +14.4 ps | sign-off of each level; `make flat-timing` |
+| Hold at SS and FF, 8 ps | slack >= 0 | slice +11.3 ps; top +6.0 ps; flat +6.6 ps (SS), +4.0 ps (FF) | sign-off; `make flat-timing` |
 | Header rate | >= 99.5% of one every two cycles | 100% | bench run `workload` |
 | Beat rate | >= 99.5% of one a cycle | 100% | bench run `line_rate` |
 | Early commit, header to `cm_valid` | <= 10 cycles | 9 cycles, asserted in every run | testbench |
 | Cells, slice | 26,000 planned (limit 52,000) | 27,901 after synthesis, 36,486 routed | sign-off; flow |
-| Cells, top's own | 16,000 planned (locked limit 32,000, netlist up to 1.5 times) | 33,841 after synthesis, 52,730 routed | sign-off `size`; flow |
+| Cells, top's own | 16,000 planned (locked limit 32,000, netlist up to 1.5 times) | 33,841 after synthesis, 51,636 routed | sign-off `size`; flow |
 | Starting utilization per partition | 56% | slice 56.5% | `make targets` |
 | Channels between slices | <= 10 um | 6.144 um, both ways | `make targets` |
-| SLVT share | <= 28% of cells at every level | slice 4.0%, top's own 7.5%, block 4.9% | `make targets` |
-| Static IR drop, slice share at 1x peak power | <= 0.8% | 0.58% | slice sign-off, fed at the M7 crossings |
-| Static IR drop, top grid at 1x peak power | <= 1.6% | VDD 1.13%, VSS 2.06% (miss); at the slice instances with their own drop, VSS 2.60 to 2.64% against 2.4% | top sign-off, fed at the bumps; `make targets` |
-| Power of the peak workload | | slice 24.1 mW, block 141.8 mW | sign-off, typical corner |
+| SLVT share | <= 28% of cells at every level | slice 4.0%, top's own 8.1%, block 5.1% | `make targets` |
+| Static IR drop, slice share at 1x peak power | <= 0.8% | VDD 0.555%, VSS 0.539% | slice sign-off, fed at the M7 crossings |
+| Static IR drop, top grid at 1x peak power | <= 1.6% | VDD 1.08%, VSS 1.19%; at the slice instances with their own drop, 1.50 to 1.64% against 2.4% | top sign-off, fed at the bumps; `make targets` |
+| Power of the peak workload | | slice 24.1 mW, block 141.1 mW | sign-off, typical corner |
 | DRC, LVS, routing | clean | slice and top clean (DRC on a sample of windows) | sign-off |
 | Coverage, lines and branches | >= 90% | 99.5%, 99.3% | top sign-off, in CI |
 | Mutants caught | >= 85% of all, >= 70% of control | top 29 of 30, 19 of 20; slice 26 of 30, 19 of 20 | sign-off |
@@ -46,16 +46,12 @@ the testbench. "Sign-off" means the installed `signoff` command. The slice gives
 Closed: the specification and interface (`doc/`), the protocol models (`make model`), the reference
 model, the RTL, frozen as of `19a55cb` (`doc/spec.rst`, section Sizes), the self-checking testbench
 (12 runs, both simulators), constraints for the modes `func`, `shift` and `bist` at both levels,
-synthesis and equivalence, both levels routed to GDS by `make`, the slice signed off, flat timing of
-the block met at every corner, the gate-level scan flush and reset check, and the own target
-figures (`make targets`).
+synthesis and equivalence, both levels routed to GDS by `make`, both levels signed off (SIGNOFF
+PASS in a whole run of every mode), flat timing of the block met at every corner, the gate-level
+scan flush and reset check, and the own target figures (`make targets`).
 
-Open:
+Open and known weaknesses:
 
-- The top's static IR drop on VSS: 2.06% against the top grid's 1.6% (VDD 1.13%). The wider M8 and
-  M9 mesh took both rails from 3.19%, but VSS still reaches the slices worse than VDD, for a cause
-  not yet found (`runs/top_signoff.rst`). Everything else in the top's whole run passed: timing,
-  electrical, clocks, DRC, LVS, routing, equivalence, power and the function checks.
 - The top's own logic is about twice the planned 16,000 cells, mostly the merge's buffers.
 - Pass-through wires cross the slice's compare logic; their buffers and repeaters are kept out of
   it (`runs/slice_compare_fence.rst`, `runs/slice_edge_drive.rst`).
@@ -71,8 +67,9 @@ The test command, which CI runs, is:
 
 It runs the model's unit tests, the sign-off command's lock, design, bench, mutant and coverage
 checks, the slice through synthesis and placement with the floorplan check and equivalence, and
-the early sign-off checks of both levels; it closes with `N passed, N failed`. Before the coverage
-step was added it took 25 to 33 minutes on 15 cores, most of it in the slice's early check.
+the early sign-off checks of both levels, in two lanes side by side; it closes with
+`N passed, N failed of N steps`. On a clean clone of commit `77723f4` with 15 cores it took
+17 minutes (1,012 s), most of it in the slice's early check (886 s).
 
 `make signoff` builds every level from a clean checkout to GDS, runs flat timing at every corner,
 the gate-level scan flush and reset check with their faulty copies (`make gatesim`,
