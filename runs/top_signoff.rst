@@ -227,3 +227,12 @@ slow corner, hold +6.6 ps at the slow, +4.0 ps at the fast and +10.8 ps at the t
 gate-level scan flush and reset check passed again on the routed netlists (24 of 24 chains and 24
 of 24 outputs at the top, 12 of 12 and 52 of 52 in the slice), and their four faulty copies were
 caught. ``make targets`` passed 29 figures with one reported only.
+
+Rebuild from a clean clone
+--------------------------
+
+``make signoff`` on a clean clone of ``7d16946`` with an empty build folder rebuilt both levels to
+GDS in 35 minutes (slice 261 s, its views 115 s, top 1,675 s with synthesis). Apart from their
+header lines, the final DEFs of the slice and of the top and both feed-point files equal, byte for
+byte, those of the build that the runs above signed off; the ECO stage again buffered
+``rebuffer1743/A`` alone.
