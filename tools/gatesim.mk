@@ -70,7 +70,7 @@ define gatesim_bad_case
 	if $(PYTHON) tb/gate/bad_netlist.py $(2) --cells $(GATESIM_KIT_MODELS) $(GATESIM_TOP_MACROS) \
 	    --out $(GATESIM_BAD)/$(1)/netlist.v > $(GATESIM_BAD)/$(1).log 2>&1; then \
 	  head -1 $(GATESIM_BAD)/$(1).log; \
-	  if $(MAKE) --no-print-directory -f $(GATESIM_MAKEFILE) BUILD=$(BUILD) PYTHON=$(PYTHON) \
+	  if $(MAKE) --no-print-directory -f $(GATESIM_MAKEFILE) BUILD=$(BUILD) PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
 	      $(3)=$(GATESIM_BAD)/$(1)/netlist.v GATESIM_OUT=$(GATESIM_BAD)/$(1) >> $(GATESIM_BAD)/$(1).log 2>&1; then \
 	    echo "FAIL $(1): the check passed on the bad copy"; failed=$$((failed + 1)); \
 	  elif line=$$(grep -m1 -E '$(4)' $(GATESIM_BAD)/$(1).log); then \
