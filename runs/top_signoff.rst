@@ -236,3 +236,8 @@ GDS in 35 minutes (slice 261 s, its views 115 s, top 1,675 s with synthesis). Ap
 header lines, the final DEFs of the slice and of the top and both feed-point files equal, byte for
 byte, those of the build that the runs above signed off; the ECO stage again buffered
 ``rebuffer1743/A`` alone.
+
+In the same run, flat timing and the gate-level checks passed, but ``make gatesim-bad`` reported 0
+of 4 faulty copies caught: in the empty environment its sub-make had no ``FLOW_HOME``, so each
+copy failed for a missing cell model instead of its fault. With the variable passed on (commit
+``862e78b``), the same empty environment catches 4 of 4.
