@@ -76,8 +76,8 @@ the gate-level scan flush and reset check with their faulty copies (`make gatesi
 `make gatesim-bad`), the sign-off command on the slice and then on the top, and the own target
 figures with theirs (`make targets`, `make targets-bad`). On a clean clone of `7d16946` it rebuilt
 both layouts to GDS in 35 minutes, identical to the signed-off ones (`runs/top_signoff.rst`).
-Other targets: `make bench` (the
-testbench in Verilator; `tools/sim.mk` adds the same runs in the four-state simulator),
+Other targets: `make bench` (the testbench in Verilator; `tools/sim.mk` adds the same runs in the
+four-state simulator),
 `make model` (the protocol models; installs rumur), `make synth-slice synth-top`, `make slice-gds`,
 `make top-gds`, `make flat-timing`, `make slice-picture top-picture`.
 
