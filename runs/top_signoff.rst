@@ -241,3 +241,8 @@ In the same run, flat timing and the gate-level checks passed, but ``make gatesi
 of 4 faulty copies caught: in the empty environment its sub-make had no ``FLOW_HOME``, so each
 copy failed for a missing cell model instead of its fault. With the variable passed on (commit
 ``862e78b``), the same empty environment catches 4 of 4.
+
+The clean run's whole sign-off of the slice then gave SIGNOFF PASS (36 minutes at 8 jobs) with the
+same figures as the slice's third run; its ``lock`` check was not applicable there, since that
+clone has no lock to compare. The top's sign-off of that run had not ended when this record was
+written.
