@@ -76,6 +76,12 @@ macros stand upright in two mirrored pairs. The first macro of each pair is mirr
 its pin edge faces east, towards the logic column between it and its partner, whose pins face west.
 The two pairs stand back to back, 0.432 um apart, with no pins between them.
 
+Window macro m holds half m[0] of each entry of bank m[1] (Top-level logic, Window table). A
+pair therefore takes one half of both banks: ``u_ram0`` and ``u_ram2`` the low 39 bits, ``u_ram1``
+and ``u_ram3`` the high 39 bits. The two macros of a pair share their write data and address, and
+their read data meet in one bank multiplexer, so the logic that serves a pair's pins is placed in
+its column.
+
 .. list-table::
    :header-rows: 1
 
@@ -85,22 +91,22 @@ The two pairs stand back to back, 0.432 um apart, with no pins between them.
    * - Ingress column (ingress registers and the buffer after admission)
      - 16.2
      - 0
-   * - Window macro 0, MY
+   * - ``u_ram0`` (bank 0, low half), MY
      - 20.33
      - 16.2
-   * - Logic column of pair 0
+   * - Logic column of the low half
      - 16.2
      - 36.53
-   * - Window macro 1, R0
+   * - ``u_ram2`` (bank 1, low half), R0
      - 20.33
      - 52.704
-   * - Window macro 2, MY
+   * - ``u_ram1`` (bank 0, high half), MY
      - 20.33
      - 73.44
-   * - Logic column of pair 1
+   * - Logic column of the high half
      - 16.2
      - 93.77
-   * - Window macro 3, R0
+   * - ``u_ram3`` (bank 1, high half), R0
      - 20.33
      - 109.998
    * - Steering column
@@ -110,14 +116,12 @@ The two pairs stand back to back, 0.432 um apart, with no pins between them.
      - 146.552
      -
 
-The macros are taken in name order. Their x positions are rounded down to the 0.054 um site, and
-their common y position (56.16) centres them on the array, rounded down to 2.16 um so that their M4
-pins stay on tracks and their edges on the rows. Each logic column is 16.2 um wide. In the two
-columns between the macros of a pair, the site grid and the 1.08 um halos leave row pieces of 13.99
-and 14.04 um, and the tap placer drops pieces of 14.1 um or less, because it would leave them
-without a tap. These two columns therefore hold no cells. The window logic sits in the full-width
-rows south and north of the macros and in the steering column, and the macros' pins are reached by
-wire across the empty columns.
+The macros' x positions are rounded down to the 0.054 um site, and their common y position (56.16)
+centres them on the array, rounded down to 2.16 um so that their M4 pins stay on tracks and their
+edges on the rows. Each logic column is 16.2 um wide. Between the macros of a pair, the site grid
+and the 1.08 um halos leave row pieces of 13.99 and 14.04 um. The tap placer keeps row pieces of
+10 um and more, so these pieces keep their rows, with a tap at each end, while the 3.98 um pieces
+in the channel between the slice columns are dropped.
 
 The strip is 1.1 um from the array, well inside the 10 um limit. South of the macros the strip holds
 54 um of full-width rows, where the register block, the counters and the BIST control are placed

@@ -17,7 +17,7 @@ top_env = PLATFORM_DIR=$(TOP_PLATFORM) RESULTS_DIR=$(TOP_BUILD) REPORTS_DIR=$(TO
 # from the clock tree on, hold is repaired at the fast corner too
 top_tree_env = $(top_env) CORNERS="slow fast"
 
-.PHONY: slice-views top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-picture \
+.PHONY: slice-views top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-picture window-report west-picture \
   flat-timing flat-timing-place
 
 # A stage runs again only when the content of one of its inputs changed. Its digest file is
@@ -31,6 +31,8 @@ endef
 # slice views, one session a corner
 slice-views: $(SLICE_LIBS)
 
+# The views run on one thread whatever THREADS says, so their digest records one.
+$(SLICE_VIEWS)/views.digest: THREADS = 1
 $(SLICE_VIEWS)/views.digest: flow/slice_views.tcl flow/lib.tcl $(SLICE_DB) $(SLICE_SDC)
 	$(call content_digest,$(SLICE_STAGE))
 
@@ -236,3 +238,40 @@ $(FLAT_DIR)/%.passed: $(FLAT_DIR)/%.digest
 	  $(call top_timer,scripts/flat_timing.tcl,$(@D)/$(notdir $*).log)
 	@cat $(@D)/$(notdir $*)/flat_summary.txt
 	@touch $@
+
+# the window macros' logic columns, pin wires and paths, at placement and after routing
+# The report reads the databases as they stand and builds none of them.
+window-report:
+	@mkdir -p $(TOP_BUILD)/reports
+	@for stage in 2_place final; do \
+	  test -f $(TOP_BUILD)/$$stage.odb || { echo "window report: no $(TOP_BUILD)/$$stage.odb"; exit 1; }; \
+	  $(MAKE) --no-print-directory -B $(TOP_BUILD)/reports/window_$$stage.txt || exit 1; \
+	done
+
+$(TOP_BUILD)/reports/window_%.txt:
+	$(top_env) WINDOW_STAGE=$* WINDOW_REPORT=$@ $(call top_timer,scripts/window_report.tcl,$(@:.txt=.log))
+	@cat $@
+
+# the west strip at placement, cells only, for the window columns
+define west_picture_script
+read_lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_$${vt}_1x_220121a.lef }
+read_lef $(TOP_PLATFORM)/lef/fakeram7_2048x39.lef
+read_lef $(SLICE_LEF)
+read_def $(TOP_BUILD)/2_place.def
+gui::show {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  save_image -area {0 0 160 282.69} -resolution 0.25 $(TOP_BUILD)/rob_top_west_place.png
+} false
+endef
+export west_picture_script
+
+west-picture: $(TOP_BUILD)/rob_top_west_place.png
+
+$(TOP_BUILD)/rob_top_west_place.png: $(TOP_BUILD)/2_place.def $(SLICE_LEF)
+	@echo "$$west_picture_script" > $(TOP_BUILD)/west_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit \
+	  $(TOP_BUILD)/west_picture.tcl > $(@:.png=_picture.log) 2>&1

@@ -117,9 +117,13 @@ foreach net [$block getNets] {
 }
 
 # window macros, centred on the array, in two mirrored pairs with their pins facing a shared column
-# The first of each pair is mirrored (MY) so that its pin edge, on the left in R0, faces east. A y
-# on a multiple of 2.16 um keeps the macro pins on M4 tracks and the macro edges on the row grid.
+# Macro m holds half m[0] of the entries of bank m[1], so each pair takes one half of both banks
+# (u_ram0 with u_ram2, u_ram1 with u_ram3) and its column holds that half's bank multiplexer and
+# write data. The first of each pair is mirrored (MY) so that its pin edge, on the left in R0, faces
+# east. A y on a multiple of 2.16 um keeps the macro pins on M4 tracks and the macro edges on the
+# row grid.
 set windows [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $windows]
+set windows [lmap index {0 2 1 3} {lindex $windows $index}]
 set window_y [expr {int([snap [expr {$array_y + ($array_height - $window_height) / 2.0}] [dbu 2.16] 0 down])}]
 set x $column
 foreach inst $windows orient {MY R0 MY R0} {
@@ -134,8 +138,8 @@ foreach inst $windows orient {MY R0 MY R0} {
 }
 
 # rows and taps
-# Row pieces under 14 um beside a macro get no taps, so they are dropped. This empties the channel
-# between the slice columns, which the top crosses with wires only.
+# Row pieces under 10 um beside a macro are dropped. This empties the channel between the slice
+# columns, which the top crosses with wires only, and keeps the 14 um rows of the window columns.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $least_row
 

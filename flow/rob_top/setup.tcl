@@ -37,7 +37,7 @@ set east_strip 40.0
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set least_row 14.0
+set least_row 10.0
 
 # pins
 set west_patterns {in_* nack_*}
