@@ -50,8 +50,15 @@ if {$mode eq "bist"} {
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
+# Budgets count from the register nearest the mean clock arrival at the top's own registers. Flat
+# timing of the block names that register, because with the slices flat their registers would
+# join the mean.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+if {[info exists ::flat_port_reference]} {
+  set core [list -clock clk -reference_pin [get_pins $::flat_port_reference]]
+} else {
+  set core [at_mean_arrival clk]
+}
 set register_side [at_mean_arrival reg_clk]
 
 # ingress

@@ -83,7 +83,9 @@ and buffers ``scan_en`` as a timed net. Sign-off never runs it.
 Top port budgets
 ----------------
 
-Every budget counts from the mean clock arrival at the level's registers. The minimum delay of
+Every budget counts from the mean clock arrival at the level's registers, which for the top are
+its own registers and not those inside the slices. Flat timing of the block names the register
+nearest that mean to the constraints, so that it counts from the same point. The minimum delay of
 every port is 0. The functional budgets are those of the specification's limits, and the other
 rows are chosen as their notes say.
 
@@ -156,7 +158,7 @@ Every slice port leaves half the period to the other side of the boundary (426.5
 and ``bist``, 2,500 ps in ``shift``), for inputs and outputs alike, with a minimum delay of 0. Every
 input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_L``, and every output carries 2 fF. The
 slice's timing views are written from a copy of the file without the driving cells, because the
-view would otherwise count the clock driver into every arc. The sign-off configuration of the slice
+top gives the real drivers. The sign-off configuration of the slice
 holds every port to the same half period.
 
 Every output's slew is bounded at 160 ps, half the library's 320 ps. An output net goes on through

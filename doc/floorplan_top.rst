@@ -313,8 +313,8 @@ The top sees each slice through views written from the slice's routed database: 
 Liberty model for each corner and the slice's extracted parasitics. Each corner is written in a
 session of its own, because with several corners loaded every model takes the slow corner's
 clock-to-output, which hides hold misses at the top. The models are written from the slice's
-constraints without their input drivers, since a model counts the driving cell of the clock input
-into every arc and makes hold at the top look about 25 ps better than it is. A model carries the
+constraints without their input drivers, because the top gives the real ones. A model written with
+the drivers came out byte-identical (``runs/partition_model.rst``). A model carries the
 slice's clock insertion delay, about 210 ps at the slow corner and 130 ps at the fast one, which the
 top's clock tree balances against.
 

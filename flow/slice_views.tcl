@@ -8,9 +8,7 @@ file mkdir $view_dir
 read_kit [dict get {slow SS fast FF typical TT} $corner] fakeram7_64x256
 read_db $::env(SLICE_DB)
 
-# constraints without input drivers
-# The model would count the driving cell into every arc from an input, clock included, which makes
-# hold at the top look about 25 ps better than it is. The top gives the real drivers.
+# constraints without input drivers, since the top gives the real ones
 set sdc_in [open $::env(SLICE_SDC)]
 set sdc_text [read $sdc_in]
 close $sdc_in

@@ -55,7 +55,58 @@ read_spef $::env(TOP_SPEF)
 foreach slice $slices {
   read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
 }
+
+# port budget reference
+# The top's budgets count from the register nearest the mean clock arrival at its own registers,
+# as the top is timed with the slices as views. Flat, the slices' registers would join the mean and
+# move it by 12 to 23 ps, so the register is found here among the top's own and named to the
+# constraints. The same search over every register must land where the constraints' own does.
+proc nearest_to_mean {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || $early eq "INF" || $late eq "INF"} {
+      error "flat timing: no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {($early + $late) / 2.0}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set best {}
+  set distance {}
+  foreach pin $pins arrival $arrivals {
+    if {$distance eq "" || abs($arrival - $mean) < $distance} {
+      set best $pin
+      set distance [expr {abs($arrival - $mean)}]
+      set best_arrival $arrival
+    }
+  }
+  return [list $best $best_arrival $mean]
+}
 if {$routed} {
+  set sinks {}
+  set own_sinks {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend sinks $pin
+    if {![string match u_slice?/* [get_full_name $pin]]} {
+      lappend own_sinks $pin
+    }
+  }
+  lassign [nearest_to_mean $sinks] every_pin every_arrival every_mean
+  set constraints_pin [lindex [at_mean_arrival clk] end]
+  set constraints_arrival [expr {([get_property $constraints_pin arrival_min_rise] + \
+    [get_property $constraints_pin arrival_max_rise]) / 2.0}]
+  if {abs($constraints_arrival - $every_arrival) > 0.1} {
+    error "flat timing: own mean search found [get_full_name $every_pin] at $every_arrival ps, the constraints\
+      [get_full_name $constraints_pin] at $constraints_arrival ps"
+  }
+  lassign [nearest_to_mean $own_sinks] own_pin own_arrival own_mean
+  set ::flat_port_reference [get_full_name $own_pin]
+  puts [format "port reference %s at %.1f ps, mean of %d top registers %.1f ps, of all %d registers %.1f ps" \
+    $::flat_port_reference $own_arrival [llength $own_sinks] $own_mean [llength $sinks] $every_mean]
   read_constraints
 }
 
