@@ -12,6 +12,7 @@ include flow/targets.mk
 include model/model.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/growth.mk
 include flow/boundary.mk
 include tools/sim.mk
 include tools/gatesim.mk

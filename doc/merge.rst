@@ -56,7 +56,7 @@ Output
 
 The output register drives ``cm_valid`` and every ``cm_`` field (edge 9). It loads when
 ``cm_valid`` is low or ``cm_ready`` is high, and otherwise holds the beat unchanged. Its input is
-a one-hot AND-OR over the sixteen slots, selected by the grant and each ring's read pointer. The
+a one-hot AND-OR over the twenty slots (four rings of ``MERGE_DEPTH`` = 5), selected by the grant and each ring's read pointer. The
 register is a port register, so it is not clock gated.
 
 A beat that reaches an empty ring while the output register is empty or transferring is on
@@ -125,7 +125,7 @@ only when it counts a credit pulse in the cycle in which the pulse arrives. A de
 for one-beat packets alone, and is not used because two-beat packets of one origin would then run
 at two thirds of the beat rate.
 
-The merge holds 16 x 633 = 10,128 bits in its rings and 634 in the output register (the
+The merge holds 20 x 633 = 12,660 bits in its rings and 634 in the output register (the
 ``drained`` bit of the beat on the port is kept for the event outputs). Each slot holds its value
 through a load enable. Without a clock gate per slot, every ring bit needs a hold multiplexer of
 its own, which roughly doubles the cell count of the rings.

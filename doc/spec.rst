@@ -107,6 +107,71 @@ The merge holds ``MERGE_DEPTH`` beats for each slice. A beat's credit returns to
 cycles after the slice sent it, and a two-beat packet needs one credit more, so five slots keep one
 slice at one beat a cycle (:doc:`merge`).
 
+The top's own logic is planned at 34,000 cells. The flip-flops below are those of the frozen RTL,
+every register kept, and the other cells are counted at the rate per bit that the synthesis of that
+RTL gives for each structure. The flip-flops have an inverted output only, so a register bit that
+leaves for a port or a slice pin takes one inverter. The merge is the largest part. Each of its
+slots has a clock gate of its own, so a slot bit needs no hold multiplexer, but each bit of the
+output register selects from all twenty slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Cells
+     - Derivation
+   * - Merge input buffers
+     - 12,660
+     - 12,700
+     - 4 slices x 5 beats x 633 bits, and 20 clock gates
+   * - Merge output register
+     - 633
+     - 7,750
+     - one-hot select of 20 slots at about 10 gates a bit, and 633 inverters to ``cm_*``
+   * - Merge control
+     - 74
+     - 300
+     - full bits, ring pointers, grant, credits and events
+   * - Ingress port register
+     - 640
+     - 700
+     - 633 port bits and the framing state
+   * - Buffer after admission
+     - 3,801
+     - 4,500
+     - 6 x 631 bits and 15 of control, 6 clock gates
+   * - Steering
+     - 770
+     - 4,300
+     - head select of 6 slots at about 4 gates a bit, result queue, steering register, and an
+       inverter for each bit of the arrival buses
+   * - Window table logic
+     - 238
+     - 1,200
+     - classification, update and bypass, and the macros' port logic
+   * - Admission, core control, register block
+     - 172
+     - 850
+     - credit counts, reset and BIST sequence, AXI4-Lite slave
+   * - Counters
+     - 305
+     - 1,100
+     - nine 32-bit counters and their registered events
+   * - BIST control
+     - 112
+     - 600
+     - four march engines and their selects
+   * - Top's own logic
+     - 19,405
+     - 34,000
+     -
+
+The synthesis of the frozen RTL (``make synth-top``) gives 33,841 cells and 19,405 registers. The
+layout adds about half as many cells again for scan, port buffers, tie cells, design and timing
+repair, the clock trees and hold, so the signed-off top holds 51,636 placed cells
+(``runs/cell_growth.rst``).
+
 The outlines below are those of the built floorplans. The slice's width follows from its
 synthesized cells, scan flops included, at 56% of the core clear of its two macros and their halos.
 The top's outline follows from the slice array and the strips on either side of it
