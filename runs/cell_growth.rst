@@ -205,6 +205,57 @@ outside the two strips, in the margins north and south of the array and between 
 and of these 302 are repair buffers, 236 hold buffers and 120 clock buffers. The other 1,636 are
 synthesized cells that the placer put in the margins.
 
+Top after the window-column change
+----------------------------------
+
+The layout of the window-column change (``runs/window_columns.rst``) was counted the same way
+(``make cell-growth`` on its build). It ends at 53,842 placed cells, 2,206 more than the signed-off
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Signed-off layout, final
+     - Window-column layout, final
+   * - Synthesized cells
+     - 33,693
+     - 33,691
+   * - Port buffers and tie cells
+     - 1,397 and 1,304
+     - 1,390 and 1,304
+   * - Scan
+     - 840
+     - 900
+   * - Design repair in timing-driven placement
+     - 5,326
+     - 5,069
+   * - Slew, capacitance and fanout repair
+     - 829
+     - 3,913
+   * - Timing repair
+     - 706
+     - 760
+   * - Clock tree
+     - 1,354
+     - 1,337
+   * - Hold buffers
+     - 6,186
+     - 5,478
+   * - ECO stage
+     - 1
+     - 0
+   * - Placed cells
+     - 51,636
+     - 53,842
+
+The difference lies in the detailed-route stage, whose repair on the extraction runs in rounds and
+undoes a round that brings a violation or loses a met check. In both layouts the second round was
+kept with some 7,900 pins at or over the sharper slew targets of nets that run into or over the
+slices (7,876 and 8,018). The signed-off layout undid the third round, which cost 98 ps of setup.
+The new layout kept its third and fourth rounds, which buffered 2,749 nets, brought those pins to
+zero and took the setup slack from +10.5 to +2.4 ps (the route stage's log). Placement and the clock tree added 708 fewer hold buffers than before.
+
 Slice
 -----
 
