@@ -163,3 +163,58 @@ a directed testbench case that runs on the design as built.
        unfinished packet at the next ``cm_first``. BIST waits until the packet in progress has
        completed.
      - ``core_reset``, ``bist``
+
+Findings on the landed design
+-----------------------------
+
+A reading of the repository after both levels were signed off gave four more cases. Each is fixed
+at its cause, with a run record, or answered where it did not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Every run uses SRAM models that hold their data, so no run sets ``BIST_FAIL`` or
+       ``BIST_MAP``. A march engine that misses a faulty cell, a map that names the wrong macro,
+       or an engine that keeps ``busy`` after its run and is not restarted by the next
+       ``BIST_START`` (the surviving mutant of ``rob_march.sv`` line 130) passes every run.
+     - high
+     - The macro models take a stuck bit or an aliased address at any one macro, and ``bist`` runs
+       BIST eight more times with faulty macros, each macro with both kinds. The RTL passed them
+       unchanged. The mutant does not hold as a case: the flush before every BIST start resets the
+       window engines, so a kept ``busy`` changes no output, and it stays listed as equivalent.
+     - ``bist`` on the RTL and in the sign-off's ``gatesim`` of both levels,
+       ``runs/bist_faults.rst``
+   * - L2
+     - The two 16.2 um logic columns between the window macros of a pair held no rows, since the
+       tap step dropped row pieces under 14.1 um. The window logic sat north and south of the
+       macros and reached their pins across the empty columns, up to 111 um away.
+     - medium
+     - Row pieces of 10 um and more keep their rows, and each pair takes one half of both banks,
+       so its column holds that half's bank multiplexer and write data. The mean wire from a macro
+       pin to its farthest cell falls from 41 to 48 um to 12 to 18 um.
+     - ``make window-report``, ``runs/window_columns.rst``
+   * - L3
+     - The top's sign-off with the slices' Liberty views read +19.3 ps of setup and flat timing
+       +14.4 ps, and no record compared the two on the paths across a slice boundary, so the
+       error of the hand-off views was not known.
+     - medium
+     - The classes of boundary path agree within 5.3 ps. The larger gaps on the top's ports came
+       from the port budgets' reference, which flat timing took from every register, the slices'
+       included. Flat timing now counts from the top's own registers, as the sign-off does. The
+       views are unchanged.
+     - ``make boundary-timing``, ``make flat-timing``, ``runs/partition_model.rst``
+   * - L4
+     - The top's own logic was planned at 16,000 cells against 33,841 after synthesis and 51,636
+       after routing, and nothing broke the growth down.
+     - low
+     - The Sizes section plans 34,000 cells from the frozen RTL. The growth is counted by cause at
+       every stage. The one cause found to be large and avoidable, hold buffers on ``in_*`` behind
+       a minimum input delay of 0, rests on a locked port limit and stays.
+     - ``make cell-growth``, ``runs/cell_growth.rst``

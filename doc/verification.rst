@@ -6,7 +6,8 @@ instantiates the design once, as ``dut``, drives the ingress stream, ``cm_ready`
 port, and compares everything that the design returns with a reference model held in the bench. It
 was written from the interface specification alone. Each run is selected with ``+test=NAME``, runs
 under a watchdog, and ends with the line ``BENCH PASS`` or ``BENCH FAIL``. The bench uses no DPI,
-writes no files and sets no parameter of the design.
+writes no files and sets no parameter of the design. It makes a memory faulty only through the
+macro models (section Faulty macros).
 
 Testbench
 ---------
@@ -98,8 +99,8 @@ Checks in every run
        ``DRAINS`` unless a BIST flushed parked packets. ``ARRIVALS`` equals the sum of
        ``EARLY_COMMITS``, ``DRAINS``, ``NACK_WINDOW``, ``NACK_CREDIT`` and ``DUPLICATES``.
    * - Watchdog
-     - A run that has not ended after 40,000 cycles (60,000 for ``exhaustion`` and ``wrap``, 80,000
-       for ``bist``) fails.
+     - A run that has not ended after 40,000 cycles (60,000 for ``exhaustion`` and ``wrap``,
+       240,000 for ``bist``) fails.
 
 A packet whose predecessor has passed but which an outstanding packet blocks at its header may park
 or commit at once, depending on whether its blocker has left the slice when it is decided. The
@@ -202,10 +203,11 @@ Every run starts with four isolated packets (two in ``reg_reset``, ``wrap``, ``s
      - Traffic with parked packets that wait for a predecessor never sent, a commit cut after its
        first beat by ``cm_ready`` low, then ``BIST_START`` written with ``OPEN``. A second
        ``BIST_START`` during the run. After it, one packet before ``OPEN``, then traffic from
-       sequence 0.
+       sequence 0. Then eight BIST runs with faulty macros (section Faulty macros).
      - The cut commit completes and no commit starts after it. ``BIST_BUSY``, then ``BIST_DONE``
        alone with ``CORE_RESET``, within 30,000 cycles. The counters survive and the packet sent
-       before ``OPEN`` is discarded.
+       before ``OPEN`` is discarded. After each faulty run, ``BIST_FAIL`` and a ``BIST_MAP`` of
+       exactly the faulty macros.
      - R9, S3, S5
    * - ``registers``
      - Reset values during and after the initialization, 11 unmapped addresses, partial writes,
@@ -269,6 +271,94 @@ The R3 case of the chapter expects the second waiting packet to be NACKed at ``C
 At the ports that NACK is allowed but not required, because a credited packet may hold its credit
 until its ``cm_last`` transfers, so the bench checks the credit bounds instead.
 
+Faulty macros
+-------------
+
+The macro models in ``tb/macros`` hold their data, so on their own they never make a BIST run fail.
+Each model reads a fault setting of its own from the package ``macro_fault_pkg``, which the bench
+writes and which is compiled ahead of the models. Two kinds of fault are modelled, and a March C-
+run detects either of them at any address, bit and value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Fault
+     - Read of the faulty address
+   * - Stuck bit
+     - Returns the stored word with one bit forced to 0 or 1.
+   * - Aliased address
+     - Returns the word stored at another address. Writes are not affected.
+
+A model finds its macro number, which is its bit of ``BIST_MAP`` less 16, from its own instance
+path (``%m``). ``u_window.u_ramK.u_sram`` is window macro K, and ``u_sliceK.u_payload_low.u_macro``
+and ``u_sliceK.u_payload_high.u_macro`` are macros 4 + 2K and 5 + 2K. The path is split at every
+dot, because escaped netlist names such as ``\u_window.u_ram0.u_sram`` keep their dots in ``%m``,
+and each name may carry one extra ``u_`` prefix, as the flattened netlists of the sign-off
+gate-level check do. The numbering therefore holds in RTL, in the synthesized and final netlists of
+both levels, and with the slice's netlist standing in the top's bench. At the first clock edge of
+every run the bench fails unless each of the twelve numbers has been taken by exactly one model,
+and a model that cannot place itself stops the run with ``$fatal``. The gate-level scan and reset
+benches place no faults and do not ask for placement, so the lone slice's payload macros, whose
+path names no slice, run there unfaulted.
+
+After its first BIST run and the traffic that follows it, ``bist`` runs BIST eight more times, each
+time with several faulty macros, and reads ``STATUS`` once the initialization has ended. It must
+hold ``BIST_DONE``, ``BIST_FAIL``, ``CORE_RESET`` and a ``BIST_MAP`` of exactly the faulty macros,
+and every run must end within 30,000 cycles. Each macro is faulty in a different combination of
+the four sets, so a fault that is not detected, or a map bit that reports another macro, gives a
+wrong map in at least one run. The four sets run twice (runs 1 to 4, then 5 to 8 with the same
+sets). Addresses and bits are drawn for each fault. In the first round the two kinds alternate in
+the order in which faults are placed, and the second round gives each place the other kind, so
+every one of the twelve macros is seen faulty with a stuck bit and with an aliased address. Window
+macro 3 is first faulty in the run that follows the clean one, so its engine must restart after a
+completed run to find the fault. A BIST run takes about 22,600 cycles whichever macros are faulty,
+because of the 2,048-word window macros: the eight runs take about 181,000 of the 208,496 cycles
+of ``bist``, where one faulty macro per run, with each kind, would have taken about 540,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 65 25
+
+   * - Runs
+     - Faulty macros
+     - ``BIST_MAP``
+   * - 1 and 5
+     - window 3, low payload of slices 0, 1, 2 and 3
+     - ``0x558``
+   * - 2 and 6
+     - window 0, low payload of slices 0 and 3, high payload of slices 1, 2 and 3
+     - ``0xe91``
+   * - 3 and 7
+     - window 1, low payload of slices 1 and 3, high payload of slices 0, 2 and 3
+     - ``0xe62``
+   * - 4 and 8
+     - window 2, low payload of slice 2, high payload of slices 0, 1 and 3
+     - ``0x9a4``
+
+Each of these checks was seen to fail once on an altered copy, compiled in place of the file of the
+same name with ``make bench-one``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 10 55
+
+   * - Altered copy
+     - Run
+     - First error
+   * - Payload model that never applies its fault
+     - ``bist``
+     - ``STATUS 0x0008001c (BIST_MAP 0x008) after BIST with faulty macros 0x558, expected
+       0x0558001c (BIST_MAP 0x558)``
+   * - Bench that expects each map one bit higher
+     - ``bist``
+     - ``STATUS 0x0558001c (BIST_MAP 0x558) after BIST with faulty macros 0x558, expected
+       0x0ab0001c (BIST_MAP 0x558)``, the map in brackets being the one the copy still names
+   * - Package that does not know the name ``u_payload_high``
+     - ``swap``
+     - ``macro model that cannot tell which macro it is:
+       rob_tb.dut.u_slice0.u_payload_high.u_macro``, then the model's ``$fatal``
+
 Readings of the specification
 -----------------------------
 
@@ -314,9 +404,11 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control logic, and runs every
-run on each. A first pass with the earlier bench passed its bars with six survivors. Their fates
-with the runs as they stand are below. The error lines quoted come from running each survivor alone
-on the check's mutated netlist, built with this bench.
+run on each. A first pass with an earlier bench passed its bars with six survivors. Their fates in
+the mutant run of the present bench (``signoff run signoff/rob_top.toml --only
+lock,design,bench,mutants,coverage -j 6``) are below: the run that caught each is the one that the
+check's ``mutants.csv`` names, and the error lines quoted come from running each mutant alone on the
+check's mutated netlist with the bench before the faulty macros.
 
 .. list-table::
    :header-rows: 1
@@ -326,12 +418,12 @@ on the check's mutated netlist, built with this bench.
      - What the ports show
      - Fate
    * - ``rob_march.sv:130``, window macro 3's engine keeps ``busy`` set when its run ends
-     - A later BIST start does not restart that engine, so the macro goes untested until a core
-       reset. Its fail flag keeps the first run's value, the wrapper hands the macro back one cycle
-       after the start, and the initialization at the end of BIST writes the whole table. With a
-       macro that holds its data, as every macro model does, no port or register differs. The
-       engine's ``busy`` output is also left unconnected by the wrapper.
-     - Survives. Not observable at the ports.
+     - Every BIST start pulse follows the flush, which holds the units in reset
+       (``rob_core_ctrl.sv``, state ``BIST_FLUSH``) and so clears ``busy`` whatever it holds. The
+       engine therefore begins every run from the same state, and the wrapper leaves its ``busy``
+       output unconnected. A copy of ``rob_march.sv`` in which all four window engines keep
+       ``busy`` passes ``bist`` with its eight faulty BIST runs (``runs/bist_faults.rst``).
+     - Survives. Equivalent.
    * - ``rob_pkg.sv:21``, line bit 43 dropped from the arrival signature of slice 0
      - Lines that differ only in bit 43 get equal signatures, so an early commit beside parked
        packets of such a line parks.
@@ -358,11 +450,11 @@ on the check's mutated netlist, built with this bench.
      - Caught by ``exhaustion``: ``origin 3420 seq 145 left before origin 3420 seq 126, which
        blocks it``.
 
-With the runs as they stand, ``signoff run signoff/rob_top.toml -j 3 --only mutants`` draws the
-same mutants and catches 29 of 30 over all modules (one more was proved equivalent and replaced)
-and 19 of 20 in control logic, against bars of 26 and 14. The run took 12 minutes with three
-threads. The first pass had caught 27 and 17. The two survivors that remain cannot be caught by a
-test at the ports, and are left for the sign-off configuration to list.
+That run draws the same mutants as the first pass and catches 29 of 30 over all modules (one more
+was proved equivalent and replaced) and 19 of 20 in control logic, against bars of 26 and 14. The
+mutant check took 383 s with six jobs. The first pass had caught 27 and 17, and the bench before
+the faulty macros caught 29 and 19 as well. Both survivors that remain change no output, and are
+left for the sign-off configuration to list.
 
 The checks tightened with this revision were each run once on an altered copy of one RTL unit
 (``BENCH_SWAP``), and each failed.
@@ -390,10 +482,11 @@ The checks tightened with this revision were each run once on an altered copy of
 Coverage
 --------
 
-``signoff run signoff/rob_top.toml -j 3 --only coverage`` gives 99.49% of lines (778 of 782) and
-99.25% of branches (264 of 266), against 90% for each. The runs gave the same figures before this
-revision. What no run reaches cannot be reached from the ports, and needs an exclusion in the
-sign-off configuration.
+The same run gives 99.75% of lines (787 of
+789) and 99.63% of branches (268 of 269), against 90% for each. The top's last sign-off, before the
+faulty macros, gave 785 of 789 and 267 of 269. The engines' fail flag (``rob_march.sv:127`` and
+``128``) is now reached by the faulty BIST runs. What no run reaches cannot be reached from the
+ports, and needs an exclusion in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -404,9 +497,6 @@ sign-off configuration.
    * - ``rob_core_ctrl.sv:127`` and ``128``, the ``default`` arm of the state case
      - The state register has seven named states, each with its own arm. The eighth code is entered
        from no state, and a reset leaves ``RESET``.
-   * - ``rob_march.sv:127`` and ``128``, the engine's fail flag set
-     - It needs a macro that returns other data than the march wrote. The macro models return what
-       was written, and the bench does not reach inside the design to corrupt one.
 
 Gate-level checks
 -----------------

@@ -10,12 +10,12 @@ gds = "build/rob_slice/final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.sv"]
+model = ["tb/macros/macro_fault_pkg.sv", "tb/macros/fakeram7_64x256.sv"]
 
 # the top's bench tests the slice where it stands, with the window table around it
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["tb/macros/fakeram7_2048x39.sv"]
+model = ["tb/macros/macro_fault_pkg.sv", "tb/macros/fakeram7_2048x39.sv"]
 
 [[mode]]
 name = "func"

@@ -11,11 +11,11 @@ gds = "build/rob_top/final.gds"
 
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["tb/macros/fakeram7_2048x39.sv"]
+model = ["tb/macros/macro_fault_pkg.sv", "tb/macros/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.sv"]
+model = ["tb/macros/macro_fault_pkg.sv", "tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "rob_slice"

@@ -8,7 +8,9 @@ BENCH_RTL ?= rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_SWAP ?=
 BENCH_TAG ?= $(if $(BENCH_SWAP),swap,rtl)
 bench_design = $(foreach file,$(BENCH_RTL),$(if $(and $(BENCH_SWAP),$(filter $(notdir $(file)),$(notdir $(BENCH_SWAP)))),$(BENCH_SWAP),$(file)))
-BENCH_SOURCES = $(bench_design) $(sort $(wildcard tb/macros/*.sv)) tb/rob_tb_pkg.sv tb/rob_tb.sv
+# the macro models read the fault package, so it goes first
+BENCH_MACROS = tb/macros/macro_fault_pkg.sv $(filter-out tb/macros/macro_fault_pkg.sv,$(sort $(wildcard tb/macros/*.sv)))
+BENCH_SOURCES = $(bench_design) $(BENCH_MACROS) tb/rob_tb_pkg.sv tb/rob_tb.sv
 BENCH_BIN = $(BENCH_DIR)/$(BENCH_TAG)/Vrob_tb
 
 .PHONY: bench bench-one bench-build
