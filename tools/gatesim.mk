@@ -12,8 +12,8 @@ GATESIM_TIMEOUT ?= 600
 # generated for the netlists
 GATESIM_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATESIM_KIT_MODELS = $(sort $(wildcard $(GATESIM_KIT)/asap7sc7p5t_*.v)) $(GATESIM_KIT)/empty.v
-GATESIM_SLICE_MACROS = tb/macros/fakeram7_64x256.sv
-GATESIM_TOP_MACROS = tb/macros/fakeram7_64x256.sv tb/macros/fakeram7_2048x39.sv
+GATESIM_SLICE_MACROS = tb/macros/macro_fault_pkg.sv tb/macros/fakeram7_64x256.sv
+GATESIM_TOP_MACROS = tb/macros/macro_fault_pkg.sv tb/macros/fakeram7_64x256.sv tb/macros/fakeram7_2048x39.sv
 
 # the clock gate comes from the kit's models, which hold ICGx1 already
 POPPY_GATE = timeout $(GATESIM_TIMEOUT) poppy sim --threads 2 --build-threads 2 --seed 1 -nospecify \
