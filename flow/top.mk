@@ -17,7 +17,7 @@ top_env = PLATFORM_DIR=$(TOP_PLATFORM) RESULTS_DIR=$(TOP_BUILD) REPORTS_DIR=$(TO
 # from the clock tree on, hold is repaired at the fast corner too
 top_tree_env = $(top_env) CORNERS="slow fast"
 
-.PHONY: slice-views top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-picture window-report west-picture \
+.PHONY: slice-views top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-picture top-picture-doc window-report west-picture \
   flat-timing flat-timing-place
 
 # A stage runs again only when the content of one of its inputs changed. Its digest file is
@@ -202,6 +202,10 @@ endef
 export top_picture_script
 
 top-picture: $(TOP_BUILD)/rob_top.png $(TOP_BUILD)/rob_top_place.png
+
+# the README's picture, the routed top reduced to 560 pixels wide
+top-picture-doc: $(TOP_BUILD)/rob_top.png
+	convert $< -resize 560x -strip doc/images/rob_top.png
 
 $(TOP_BUILD)/rob_top.png: $(TOP_BUILD)/final.def $(SLICE_LEF)
 $(TOP_BUILD)/rob_top_place.png: $(TOP_BUILD)/2_place.def $(SLICE_LEF)

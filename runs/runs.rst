@@ -143,3 +143,48 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0; IR VDD 1.08%, VSS 1.19%
      - 410.7 x 282.7 um
      - :doc:`top_signoff`
+   * - window columns
+     - top, window macros paired by half, 52,545 top cells
+     - routed GDS, flow timing
+     - +2.4 / 0 (flow)
+     - +5.3 (flow, FF)
+     - 0
+     - 0 (router)
+     - 410.7 x 282.7 um
+     - :doc:`window_columns`
+   * - partition model
+     - top at ``eec4bd1``, slice views against flat
+     - timing of both, every corner
+     - boundary classes agree within 5.3
+     -
+     -
+     -
+     -
+     - :doc:`partition_model`
+   * - cell growth
+     - top and slice, synthesis to routing
+     - every stage counted
+     -
+     -
+     -
+     -
+     - top 33,841 to 53,842 cells
+     - :doc:`cell_growth`
+   * - BIST with faulty macros
+     - RTL of ``19a55cb``, bench with fault models
+     - bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bist_faults`
+   * - top sign-off, fifth
+     - top 52,545 cells (flow count), window columns
+     - whole sign-off, PASS
+     - +10.9 / 0 (sign-off)
+     - +5.2
+     - 0
+     - 0; IR VDD 1.08%, VSS 1.08%
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`

@@ -246,3 +246,68 @@ The clean run's whole sign-off of the slice then gave SIGNOFF PASS (36 minutes a
 same figures as the slice's third run; its ``lock`` check was not applicable there, since that
 clone has no lock to compare. The top's sign-off of that run had not ended when this record was
 written.
+
+Fifth whole run
+---------------
+
+The layout of the window columns (``runs/window_columns.rst``), built at ``5726f5d`` on a new
+machine with an empty build folder, was run whole with ``--record`` after a whole run of the
+slice with the bench of the faulty macros (``runs/bist_faults.rst``), which passed with the
+slice's recorded figures. The top's run took 47 minutes with 10 jobs and passed::
+
+    PASS  gatesim      24 of 24 items passed, 881 s
+    PASS  electrical   19 of 19 items passed, 1471 s
+    PASS  slack        54 of 54 items passed, 1476 s
+    PASS  ir           2 of 2 items passed, 1742 s
+    PASS  drc          3 of 3 items passed, 2138 s
+    PASS  clocks       24 of 24 items passed, 2579 s
+    PASS  routing      6 of 6 items passed, 2737 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The flow's final report and flat timing gave the same figures as the build of that layout on the
+earlier machine (flow setup +2.35 ps, hold +5.26 ps, 52,545 cells; flat setup +5.1 ps at the slow
+corner), so the rebuild was taken as identical. The record was renewed in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run
+     - Fifth run
+   * - Setup slack, SS
+     - +19.3 ps (``cm_ready`` to ``u_merge.out_beat[416]``)
+     - +10.9 ps (``u_steer.arr_data[63]`` to ``u_slice1/arr_data[63]``)
+   * - Hold slack
+     - +6.0 ps
+     - +5.2 ps (FF, ``axil_wdata[1]`` to ``u_regs.write_data[1]``)
+   * - Worst slew, SS
+     - 258.8 ps (limit 320)
+     - 190.7 ps at ``u_slice3/arr_data[66]`` (limit 310.2)
+   * - Port register skew, SS, ``clk`` / ``reg_clk``
+     - 17.0 ps / 0.7 ps
+     - 35.2 ps (limit 42.65) / 0.6 ps (limit 85.3)
+   * - Register clock slew, TT
+     - 39.7 ps
+     - 41.0 ps (limit 60)
+   * - IR drop VDD / VSS, 1x peak power
+     - 1.08% / 1.19%
+     - 1.08% / 1.08% (limit 1.6%)
+   * - IR drop at the slice instances (``make targets``)
+     - VDD 1.50 to 1.64%, VSS 1.59 to 1.62%
+     - VDD 1.50 to 1.64%, VSS 1.59 to 1.62% (limit 2.4%)
+   * - Power of the workload, typical corner
+     - 141.1 mW
+     - 140.7 mW
+   * - Wire length
+     - 896,589 um
+     - 866,140 um
+   * - Placed cells of the top, flow count
+     - 51,636
+     - 52,545
+
+The worst setup path is now the pass-through from the steering registers into ``u_slice1``, which
+the window columns moved up (``runs/window_columns.rst``). The port register skew of ``clk`` grew
+from 17.0 to 35.2 ps, at ``u_merge.out_beat[477]``, 35 ps behind the mean arrival, and stays
+within its limit. Flat timing of the layout gave setup +5.1 ps and hold +25.1 ps at the slow
+corner, +5.2 ps hold at the fast one and setup +126.0 ps and hold +14.2 ps at the typical one.
