@@ -4,6 +4,7 @@
 import argparse
 import csv
 import fnmatch
+import math
 import os
 import re
 import shutil
@@ -387,10 +388,8 @@ def logged_drop(folder, rail):
     return float(found.group(1))
 
 
-def worst_drops(folder, rail, supply, group_of):
-    """Worst drop in volts and the number of points, for each group that group_of gives a point."""
-    path = os.path.join(folder, f"{rail}.voltage.csv")
-    worst = {}
+def voltage_points(path, rail, supply):
+    """Each point of a sign-off voltage file as (instance, x, y, drop in volts)."""
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
@@ -403,10 +402,19 @@ def worst_drops(folder, rail, supply, group_of):
                 x, y, volts = float(row[3]), float(row[4]), float(row[5])
             except ValueError:
                 raise ValueError(f"{path}:{reader.line_num}: unparsed line") from None
-            drop = supply - volts if rail == "VDD" else volts
-            group = group_of(x, y)
-            value, count = worst.get(group, (float("-inf"), 0))
-            worst[group] = (max(value, drop), count + 1)
+            if not all(math.isfinite(value) for value in (x, y, volts)):
+                raise ValueError(f"{path}:{reader.line_num}: unparsed line")
+            yield row[0], x, y, supply - volts if rail == "VDD" else volts
+
+
+def worst_drops(folder, rail, supply, group_of):
+    """Worst drop in volts and the number of points, for each group that group_of gives a point."""
+    path = os.path.join(folder, f"{rail}.voltage.csv")
+    worst = {}
+    for _, x, y, drop in voltage_points(path, rail, supply):
+        group = group_of(x, y)
+        value, count = worst.get(group, (float("-inf"), 0))
+        worst[group] = (max(value, drop), count + 1)
     if not worst:
         raise ValueError(f"{path}: no result points")
     return worst
