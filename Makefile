@@ -14,6 +14,9 @@ include flow/flow.mk
 include flow/top.mk
 include flow/growth.mk
 include flow/boundary.mk
+include flow/handoff.mk
+include flow/irmaps.mk
+include flow/skew.mk
 include tools/sim.mk
 include tools/gatesim.mk
 include tools/synth.mk
@@ -77,7 +80,10 @@ ci-early-top: synth-top
 # sign-off of every level from the routed databases; each step runs, and the tally closes the log
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_STEPS = slice-gds slice-check slice-views top-gds flat-timing gatesim gatesim-bad signoff-slice signoff-top targets targets-bad
+SIGNOFF_STEPS = slice-gds slice-check slice-views top-gds flat-timing gatesim gatesim-bad signoff-slice signoff-top \
+  targets targets-bad handoff handoff-bad clock-skew clock-skew-bad ir-maps ir-maps-bad
+# The sign-off runs take the release bars, under which nothing may stand open.
+SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff signoff-slice signoff-top
 
@@ -96,7 +102,7 @@ signoff:
 	[ $$failed -eq 0 ]
 
 signoff-slice: slice-gds top-floorplan
-	signoff run signoff/rob_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rob_slice
+	signoff run signoff/rob_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rob_slice
 
 signoff-top: top-gds
-	signoff run signoff/rob_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rob_top
+	signoff run signoff/rob_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rob_top
