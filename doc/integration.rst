@@ -117,7 +117,10 @@ Memory BIST
 BIST is started by writing ``CTRL.BIST_START``. It waits for the commit packet in progress, acts as
 a core reset, tests all twelve macros, and initializes the window table. Software waits for
 ``STATUS.BIST_BUSY`` and then ``STATUS.INIT`` to fall, reads ``BIST_FAIL`` and ``BIST_MAP``, and
-reopens the ingress as after a core reset.
+reopens the ingress as after a core reset. A run takes about 22,600 cycles of ``clk``, set by the
+2,048-word window macros. ``BIST_MAP`` names each failing macro by its own bit (bits 19 to 16 for
+window macros 3 to 0, bit 20 + 2k + j for payload macro j of slice k), and a later BIST start runs
+every engine again.
 
 Test
 ----

@@ -104,3 +104,21 @@ whole again with ``--record``. It took 41 minutes with 8 jobs, beside the top's 
 Every figure equals the second run's but the drop: VDD 0.555% (3.88 mV at
 ``u_payload_low.u_macro``) and VSS 0.539% (3.77 mV at ``u_payload_high.u_macro``), against 0.8%,
 now with 135 feed points for each net (135 and 120 before).
+
+Runs with the faulty-macro bench
+--------------------------------
+
+The same routed slice, rebuilt identical on a new machine, was run whole twice with the bench that
+makes macros faulty (``runs/bist_faults.rst``): once in the working build at ``e873ae1`` and once
+with the release bars in the clean build of ``fd6fbeb`` (``runs/top_signoff.rst``, section Release
+1.0). Both passed, the second in 1,242 s with 8 jobs::
+
+    PASS  gatesim      24 of 24 items passed, 1011 s
+    PASS  mutants      2 of 2 items passed, 1118 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rob_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every recorded figure equals the third run's. The mutant check, which runs the top's bench with
+the slice's netlist in place, now catches 27 of 30 over all modules and 20 of 20 in control logic,
+against 26 and 19 before, and the slice's coverage is 320 of 320 lines and 110 of 110 branches,
+against 99.4% and 99.1% before (which lines were missed then was not recorded).

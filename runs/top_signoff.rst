@@ -311,3 +311,50 @@ the window columns moved up (``runs/window_columns.rst``). The port register ske
 from 17.0 to 35.2 ps, at ``u_merge.out_beat[477]``, 35 ps behind the mean arrival, and stays
 within its limit. Flat timing of the layout gave setup +5.1 ps and hold +25.1 ps at the slow
 corner, +5.2 ps hold at the fast one and setup +126.0 ps and hold +14.2 ps at the typical one.
+
+Release 1.0
+-----------
+
+``make signoff`` ran on a clean clone of ``fd6fbeb`` with an empty build folder, in an empty
+environment (``env -i`` with only ``PATH``, an empty ``HOME`` and ``TMPDIR=/tmp``), on 15 cores.
+Its sign-off runs take the release bars. Every step passed in 5,732 s (96 minutes)::
+
+    PASS slice-gds (153 s)
+    PASS slice-check (8 s)
+    PASS slice-views (59 s)
+    PASS top-gds (622 s)
+    PASS flat-timing (48 s)
+    PASS gatesim (26 s)
+    PASS gatesim-bad (28 s)
+    PASS signoff-slice (1242 s)
+    PASS signoff-top (3088 s)
+    PASS targets (142 s)
+    PASS targets-bad (20 s)
+    PASS handoff (111 s)
+    PASS handoff-bad (28 s)
+    PASS clock-skew (44 s)
+    PASS clock-skew-bad (0 s)
+    PASS ir-maps (25 s)
+    PASS ir-maps-bad (88 s)
+    17 passed, 0 failed
+
+The verdict lines of the two sign-off runs, both with ``--release`` and 8 jobs::
+
+    SIGNOFF PASS rob_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, antenna, faults
+
+The clone lay beside the lock, so the ``lock`` check ran at both levels and passed, and the
+``record`` check found every main figure within 2% of ``runs/signoff.csv`` (18 figures of the
+slice, 17 of the top), so no figure moved and nothing was recorded. The final DEFs of the slice
+and of the top equal, byte for byte, those of the fifth run's build. The figures are those of the
+fifth run: setup +10.9 ps and hold +5.2 ps at the top, +25.0 ps and +11.3 ps in the slice, IR
+1.08% and 1.08% on the top grid, 140.7 mW. The gate-level check of both levels ran the bench with
+its eight faulty BIST runs on the synthesized and final netlists (24 of 24 items at the top).
+
+The hand-off passed its 19 checks and refused its eight spoiled copies. Flat timing, the clock
+skew (``reg_clk`` may lag ``clk`` by 10.9 ps and lead it by 68.0 ps) and the IR maps (worst 2.05%
+at 1.25 times the peak power, ``u_slice0`` on VDD) gave the figures of the working build; the GDS
+files differ from it only in their time stamps.
+
+CI (``.ci/run``) ran on another clean clone of the same commit at the same time and passed 8 of 8
+steps.
