@@ -79,10 +79,11 @@ window macro 3, against ``0x558``), a bench that expects each map one bit higher
 its first faulty run), and a fault package that does not know the name ``u_payload_high`` (every
 run fails at cycle 0, naming the four high payload models, and the models stop with ``$fatal``).
 
-Not run here
-------------
+Netlists, and what is not modelled
+----------------------------------
 
-The bench on the synthesized and final netlists (the sign-off's ``gatesim`` check) runs ``bist``
-with its faulty runs in the whole sign-off of each level (``runs/top_signoff.rst``, fifth run, and
-``runs/slice_signoff.rst``). The fault models cover read faults only: a write that lands at a
-second address, coupling between cells and retention are not modelled.
+The bench on the synthesized and final netlists (the sign-off's ``gatesim`` check) ran ``bist``
+with its faulty runs in the whole sign-off of each level and passed, 24 of 24 items at each
+(``runs/top_signoff.rst``, fifth run and Release 1.0, and ``runs/slice_signoff.rst``). The fault
+models cover read faults only. A write that lands at a second address, coupling between cells and
+retention are not modelled.
