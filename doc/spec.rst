@@ -24,6 +24,7 @@ and :doc:`floorplan_top`, and the constraints in :doc:`constraints`.
    verification
    design_review
    integration
+   release_notes
 
 Levels
 ------
