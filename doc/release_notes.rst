@@ -36,6 +36,9 @@ Known weaknesses
 - The top's worst setup path in the flow's timing, from the steering registers through
   ``u_slice0``'s pass-through into ``u_slice1``, has a few picoseconds of slack.
 - The macro fault models cover read faults only: a stuck bit and an aliased address.
+- The port registers of ``clk`` lie within 35.2 ps of their mean arrival, against a limit of
+  42.65 ps (``runs/top_signoff.rst``, fifth run).
+- The kit has one set of extraction rules, so each level's SPEF serves all three corners.
 
 Not run
 -------

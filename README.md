@@ -77,6 +77,9 @@ Open and known weaknesses:
   area is checked by their LEF pins alone. The SRAMs' typical-only Liberty and missing power model
   make every path through a macro, and the power and IR figures, estimates.
 - Only orientation R0 was analysed; dynamic IR, electromigration and crosstalk were not run.
+- The port registers of `clk` lie within 35.2 ps of their mean arrival against a limit of
+  42.65 ps, up from 17.0 ps before the window columns (`runs/top_signoff.rst`, fifth run).
+- The kit has one set of extraction rules, so each level's SPEF serves all three corners.
 
 ## Use
 
