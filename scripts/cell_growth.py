@@ -24,7 +24,7 @@ CLASSES = [
                      "<port>_pass (buffer of a forwarded output)"),
     ("output repeaters", "name repeater<n>"),
     ("tie cells", "master TIE* not in the synthesized netlist, and buffers whose input a tie cell drives"),
-    ("clock tree", "name clkbuf_*, clkload* or reg_clk_delay<n>"),
+    ("clock tree", "name clkbuf_*, clkload*, reg_clk_delay<n> or slice_clock_delay<n>"),
     ("hold buffers", "name hold<n>"),
     ("ECO stage", "name eco_slew<n>"),
     ("scan", "name scan_out_buffer_<n>, and added buffers on the tree of the port scan_en"),
@@ -283,7 +283,7 @@ def classify(stage, synthesized, first_port_buffer):
             kind = "output repeaters"
         elif master.startswith("TIE") or (BUFFER_MASTER.match(master) and tie_driven(stage, inst)):
             kind = "tie cells"
-        elif inst.startswith(("clkbuf_", "clkload")) or prefix == "reg_clk_delay":
+        elif inst.startswith(("clkbuf_", "clkload")) or prefix in ("reg_clk_delay", "slice_clock_delay"):
             kind = "clock tree"
         elif prefix == "hold":
             kind = "hold buffers"

@@ -79,6 +79,142 @@ foreach inst $windows {
   puts "clock: [$inst getName] on [[lindex $nearest 0] getName], [format %.1f [microns [lindex $nearest 1]]] um from its pin"
 }
 
+# The ingress port registers one level nearer the clock root
+# Hold from in_* counts from the reference register at the mean arrival, with the early derate on its
+# clock path and the late one on the port register's, some 28 ps at the fast corner. Each ingress
+# input then lacks some 40 to 50 ps there, more than the largest delay cell gives (HB4xp67, about
+# 42 ps), and many took two delay cells (runs/area_recovery.rst). A leaf net that
+# drives ingress registers alone is driven from the input of its parent buffer instead, one buffer
+# earlier. In that trial the ingress registers' hold slack towards the rest of the design was 15.8
+# ps at the least at the fast corner and mostly over 30 ps, and their arrival stays within the
+# port-register skew limit (printed below).
+set moved_leaves 0
+set removed_parents 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]] || ![llength $sinks]} {
+    continue
+  }
+  set all_ingress 1
+  foreach sink $sinks {
+    if {![string match u_ingress.* [$sink getName]] || [$sink findITerm CLK] eq "NULL"} {
+      set all_ingress 0
+      break
+    }
+  }
+  if {!$all_ingress} {
+    continue
+  }
+  set parent_net [[$driver findITerm A] getNet]
+  set parent {}
+  foreach iterm [$parent_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq "" || ![string match clkbuf_* [$parent getName]]} {
+    continue
+  }
+  set grand_net [[$parent findITerm A] getNet]
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $grand_net
+  incr moved_leaves
+  if {[llength [$parent_net getITerms]] == 1} {
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $parent_net
+    incr removed_parents
+  }
+}
+puts "clock: $moved_leaves leaves of ingress registers one level nearer the root, $removed_parents buffers left without loads removed"
+
+# Each slice's clock pin delayed to the latest of the four
+# The tree builder counts the slices by the insertion delay of their views and may leave one early
+# within its skew bound. In the layout of this flow without this step, u_slice3's pin came 24 ps
+# before u_slice0's at the slow corner and 11 ps at the fast one: the arrival paths that reach u_slice3
+# through u_slice2's pass-through had 2.6 ps of setup slack, its commit outputs 151 ps, and its
+# outputs into the merge took some 580 hold cells. Buffers of the tree's own cell go in front of a
+# pin, one at a time, while each brings its arrival at the slow corner nearer to the latest.
+proc pin_clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner [get_pins $pin]}
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "clock: no arrival of clk at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc slice_clock_arrivals {corner} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::slice_master_name} {
+      dict set arrivals [$inst getName] [pin_clock_arrival [$inst getName]/clk $corner]
+    }
+  }
+  return $arrivals
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [slice_clock_arrivals slow]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+dict for {slice arrival} $arrivals {
+  set added 0
+  while {$added < $register_clock_delay_limit} {
+    set pin [$block findITerm $slice/clk]
+    set box [$pin getBBox]
+    set buffer [insert_buffer -net [[$pin getNet] getName] -load_pins [get_pins $slice/clk] \
+      -buffer_cell $register_clock_delay_cell -location [list [expr {[microns [$box xMin]] - 2.0}] [microns [$box yCenter]]] \
+      -buffer_name slice_clock_delay -net_name slice_clock_delay]
+    estimate_parasitics -placement
+    set before $arrival
+    set arrival [pin_clock_arrival $slice/clk slow]
+    if {$arrival <= $before} {
+      error "clock: a buffer in front of $slice/clk made it no later"
+    }
+    # a buffer that leaves the pin further from the latest than it was goes again
+    if {abs($latest - $arrival) >= abs($latest - $before)} {
+      set name [get_full_name $buffer]
+      if {![string match slice_clock_delay* $name]} {
+        error "clock: the new buffer in front of $slice/clk is named '$name'"
+      }
+      remove_buffers $name
+      estimate_parasitics -placement
+      set arrival [pin_clock_arrival $slice/clk slow]
+      break
+    }
+    incr added
+  }
+  puts "clock: $added delay buffers in front of $slice/clk, [format %.1f [expr {$latest - $arrival}]] ps before the latest slice at the slow corner"
+}
+dict for {slice arrival} [slice_clock_arrivals fast] {
+  puts "clock: $slice/clk at [format %.1f $arrival] ps at the fast corner"
+}
+foreach corner {slow fast} {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[string match u_ingress.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend arrivals [pin_clock_arrival [$inst getName]/CLK $corner]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [mean_clock_arrival clk $corner]
+  puts [format "clock: ingress registers from %.1f to %.1f ps against the mean of %.1f ps at the %s corner" \
+    [lindex $arrivals 0] [lindex $arrivals end] $mean $corner]
+}
+
+# scan chains in the order of the tree's leaves, and estimates for the links as they now run
+source [file join [file dirname [info script]] scan_leaves.tcl]
+estimate_parasitics -placement
+
 # reg_clk delayed to the mean arrival of clk
 # The two clocks leave their ports on the same edge and are timed as one pair, but the clk tree is
 # as deep as the slices' own trees make it. Buffers go in at the root of reg_clk one at a time, until
@@ -116,10 +252,16 @@ report_clock_tree 3_cts_tree
 # port delays from the built tree
 read_constraints_after_tree {estimate_parasitics -placement}
 
+# delay cells for hold from here on
+unset_dont_use [get_lib_cells $hold_cells]
+
+# hold on the ingress inputs waits for the routed extraction
+hold_ingress_nets
+
 # setup and hold at both corners, in one call
 # Repaired apart, the setup changes that cost hold slack were undone, and the arrival buses of the
 # east slices stayed 90 ps short.
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_setup_and_hold $setup_margin $hold_margin
 detailed_placement
 check_placement
 

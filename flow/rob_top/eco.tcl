@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage 5_route
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer M5
 

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage 4_global_route
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer M5
 read_constraints_after_tree {estimate_parasitics -placement}
@@ -32,7 +33,26 @@ if {![regexp {\(reg_clk \^\) r ([-\d.]+):([-\d.]+)} $arrival -> early late] || !
 }
 set step [expr {($early + $late) / 2 / [llength $chain]}]
 set count [expr {round(([mean_clock_arrival clk slow] - [mean_clock_arrival reg_clk slow]) / $step)}]
+
+# Hold of the ingress inputs, held back until now (hold_ingress_nets): one delay cell in front of each
+# register input that lacks hold, of the delay that it lacks.
+free_ingress_nets
+set ingress_choices [ingress_hold_choices $hold_margin]
 global_route -start_incremental
+set ingress_counts {}
+foreach {pin cells} $ingress_choices {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "route: no pin $pin"
+  }
+  set box [$iterm getBBox]
+  foreach cell $cells {
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
+      -location [list [expr {[microns [$box xMin]] - 1.0}] [microns [$box yCenter]]] -buffer_name hold -net_name hold_net
+    dict incr ingress_counts $cell
+  }
+}
+puts "ingress: [llength [dict keys [dict create {*}$ingress_choices]]] register inputs got a delay cell: $ingress_counts"
 for {set buffer 0} {$buffer < abs($count)} {incr buffer} {
   if {$count > 0} {
     set root_box [$root_port getBBox]

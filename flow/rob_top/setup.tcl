@@ -19,6 +19,10 @@ foreach corner $corners {
   read_liberty {*}$scene $::env(SLICE_VIEWS)/${slice_master_name}_$role.lib
 }
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICG*}
+# The kit's delay cells fall under *xp* above. From the clock tree on, hold repair may use the two
+# largest: HB4xp67 gives 34 to 41 ps at the fast corner in the area of a BUFx4, which gives 17. With
+# HB1xp67 and HB2xp67 free as well, the repair took HB1xp67 (12 ps) for two thirds of its cells.
+set hold_cells {HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # die
 set site asap7sc7p5t
@@ -84,6 +88,12 @@ set scan_enable_fanout 24
 set place_seed 1
 set place_density 0.60
 
+# Tie cells: one for each group of up to tie_fanout tied pins that lie within tie_span um of each
+# other along the pin edge. The tied pins of a slice edge stand some 0.1 um apart, so a tie cell
+# serves pins over about 1.6 um, with a wire of a few microns to each.
+set tie_fanout 16
+set tie_span 4.0
+
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
@@ -92,6 +102,9 @@ set clock_sink_slew 60
 set register_clock_delay_cell BUFx12f_ASAP7_75t_L
 set register_clock_delay_limit 40
 set hold_margin 5
+# share of each slew limit kept in hand by the slew repair at global routing, for what detailed
+# routing adds
+set route_slew_margin 10
 
 # Flat timing of the routed block read a path 16 ps worse than the flow did against the slices'
 # views, so setup is repaired with a margin.
@@ -101,6 +114,107 @@ set setup_margin 15
 set fill_cells {}
 foreach vt {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Nets from the ingress inputs in_* to their port registers, through the port buffers. Hold on these
+# paths counts from the mean clock arrival of all registers, and the estimates before routing misplace
+# that mean against the ingress registers: in the layout of release 1.0 the clock-tree stage read the
+# ingress registers 15 ps after the mean at the fast corner and the routed extraction 12 ps before
+# it, so that each bit kept about 27 ps of hold buffers more than it needed. These nets are held
+# untouched until the routed extraction, where their hold is repaired once.
+proc ingress_hold_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match in_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      lappend nets $net
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+      set next "NULL"
+      if {[llength $loads] == 1} {
+        set load_inst [[lindex $loads 0] getInst]
+        if {[regexp {^BUF} [[$load_inst getMaster] getName]]} {
+          set next [[$load_inst findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return $nets
+}
+
+proc hold_ingress_nets {} {
+  set nets [ingress_hold_nets]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  puts "ingress: [llength $nets] nets held until the routed extraction"
+}
+
+proc free_ingress_nets {} {
+  set nets [ingress_hold_nets]
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  puts "ingress: [llength $nets] nets freed"
+}
+
+# Delay cells for the ingress inputs' hold, with the delay that each gives at the fast and the slow
+# corner (ps): the smaller of rise and fall in the kit's RVT Liberty at an input slew of 10 ps and a
+# load of 1.44 fF, about a register's data pin and a micron of wire behind the port buffer. The
+# first entries of the tables (5 ps, 0.36 fF) are some 8 ps short: HB4xp67 read 41.5 ps on a routed
+# ingress path, against 33.8 there.
+set ingress_hold_cells {
+  HB1xp67_ASAP7_75t_R 17.9 35.6
+  HB2xp67_ASAP7_75t_R 25.2 50.2
+  HB3xp67_ASAP7_75t_R 33.3 66.7
+  HB4xp67_ASAP7_75t_R 42.1 84.6
+}
+
+# For each register input that an ingress input reaches and that misses the hold margin at either
+# corner on the extraction: delay cells that give what it lacks at both corners, the smallest that
+# covers what is left, or the largest and then again. Returns pin and cell-list pairs.
+proc ingress_hold_choices {margin} {
+  set pins {}
+  foreach net [ingress_hold_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set lacks {}
+  foreach scene {fast slow} {
+    foreach path [find_timing_paths -to $pins -path_delay min -scene $scene -endpoint_path_count 1 \
+        -group_path_count [expr {2 * [llength $pins]}]] {
+      dict set lacks [get_full_name [get_property $path endpoint]] $scene \
+        [expr {$margin - [get_property $path slack]}]
+    }
+  }
+  set choices {}
+  dict for {pin by_scene} $lacks {
+    set fast 0
+    set slow 0
+    dict with by_scene {}
+    if {$fast <= 0 && $slow <= 0} {
+      continue
+    }
+    set chosen {}
+    while {$fast > 0 || $slow > 0} {
+      foreach {cell fast_delay slow_delay} $::ingress_hold_cells {
+        if {$fast_delay >= $fast && $slow_delay >= $slow} {
+          break
+        }
+      }
+      lappend chosen $cell
+      set fast [expr {$fast - $fast_delay}]
+      set slow [expr {$slow - $slow_delay}]
+    }
+    lappend choices $pin $chosen
+  }
+  return $choices
 }
 
 # commands of the place-and-route tool that are not OpenROAD's
