@@ -91,7 +91,8 @@ endef
 # clock tree
 top-cts: $(TOP_BUILD)/3_cts.odb
 
-$(TOP_BUILD)/3_cts.digest: flow/lib.tcl flow/rob_top/setup.tcl flow/rob_top/clock.tcl $(TOP_BUILD)/2_place.odb \
+$(TOP_BUILD)/3_cts.digest: flow/lib.tcl flow/rob_top/setup.tcl flow/rob_top/clock.tcl flow/rob_top/scan_leaves.tcl \
+  $(TOP_BUILD)/2_place.odb \
   $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIBS)
 	$(call content_digest)
 

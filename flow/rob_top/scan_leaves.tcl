@@ -10,9 +10,11 @@
 # end are connected anew. Repair buffers that then drive nothing go.
 set block [ord::get_db_block]
 
-set scan_masters {}
-foreach {plain scan} $scan_cells {
-  lappend scan_masters $scan
+# Every flop with a scan input is on a chain: the repairs since the first stitching may have sized
+# a scan flop to a master outside the list that scan.tcl swaps in (SDFHx4 at 16 flops).
+proc is_scan_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && [$master findMTerm SI] ne "NULL"}]
 }
 
 # the clock port that a clock pin hangs on, through the tree's buffers and the clock gates
@@ -102,7 +104,7 @@ proc chain_tail {port} {
 # scan flops by clock, with their leaf net and place
 set by_clock [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} {
+  if {![is_scan_flop $inst]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -128,6 +130,7 @@ set bin [dbu 3.0]
 set tile [dbu $scan_tile]
 set links_across 0
 set orphans {}
+set chained 0
 dict for {clock chains} $scan_chains {
   # middle of each leaf's flops
   set members [dict create]
@@ -195,10 +198,21 @@ dict for {clock chains} $scan_chains {
       $tail disconnect
       $tail connect $net
     }
+    incr chained [llength $share]
     puts "scan leaves: chain $chain, [llength $share] flops on $clock"
   }
 }
 puts "scan leaves: $links_across links between leaves"
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_flops
+  }
+}
+if {$chained != $scan_flops} {
+  error "scan leaves: $chained flops on the chains, $scan_flops scan flops in the design"
+}
+puts "scan leaves: all $scan_flops scan flops on the chains"
 
 # Buffers and inverters that drove SI pins alone now drive nothing: they go, and so do those in
 # front of them that then drive nothing.
