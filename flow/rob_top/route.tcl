@@ -37,7 +37,7 @@ set count [expr {round(([mean_clock_arrival clk slow] - [mean_clock_arrival reg_
 # Hold of the ingress inputs, held back until now (hold_ingress_nets): one delay cell in front of each
 # register input that lacks hold, of the delay that it lacks.
 free_ingress_nets
-set ingress_choices [ingress_hold_choices $hold_margin]
+set ingress_choices [ingress_hold_choices $ingress_hold_margin]
 global_route -start_incremental
 set ingress_counts {}
 foreach {pin cells} $ingress_choices {

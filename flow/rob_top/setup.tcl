@@ -102,6 +102,10 @@ set clock_sink_slew 60
 set register_clock_delay_cell BUFx12f_ASAP7_75t_L
 set register_clock_delay_limit 40
 set hold_margin 5
+# The ingress inputs' delay cells aim 2 ps past the hold margin: flat timing, whose reference
+# register for the port budgets is chosen among the top's registers in a session of its own, read
+# ingress paths up to 1.2 ps worse than the flow, 4.4 ps at the fast corner on one.
+set ingress_hold_margin [expr {$hold_margin + 2}]
 # share of each slew limit kept in hand by the slew repair at global routing, for what detailed
 # routing adds
 set route_slew_margin 10
@@ -163,14 +167,14 @@ proc free_ingress_nets {} {
 
 # Delay cells for the ingress inputs' hold, with the delay that each gives at the fast and the slow
 # corner (ps): the smaller of rise and fall in the kit's RVT Liberty at an input slew of 10 ps and a
-# load of 1.44 fF, about a register's data pin and a micron of wire behind the port buffer. The
-# first entries of the tables (5 ps, 0.36 fF) are some 8 ps short: HB4xp67 read 41.5 ps on a routed
-# ingress path, against 33.8 there.
+# load of 0.72 fF, about a register's data pin and a short wire behind the port buffer. Read at
+# 1.44 fF, HB3xp67 gave 33.3 ps where a routed ingress path at 0.67 fF had 31.5, and flat timing
+# then found that path at 4.0 ps of hold slack at the fast corner, under the 5 ps margin.
 set ingress_hold_cells {
-  HB1xp67_ASAP7_75t_R 17.9 35.6
-  HB2xp67_ASAP7_75t_R 25.2 50.2
-  HB3xp67_ASAP7_75t_R 33.3 66.7
-  HB4xp67_ASAP7_75t_R 42.1 84.6
+  HB1xp67_ASAP7_75t_R 14.8 28.3
+  HB2xp67_ASAP7_75t_R 21.7 42.2
+  HB3xp67_ASAP7_75t_R 29.4 57.8
+  HB4xp67_ASAP7_75t_R 37.8 74.8
 }
 
 # For each register input that an ingress input reaches and that misses the hold margin at either
