@@ -140,8 +140,8 @@ puts "clock: $moved_leaves leaves of ingress registers one level nearer the root
 
 # Each slice's clock pin delayed to the latest of the four
 # The tree builder counts the slices by the insertion delay of their views and may leave one early
-# within its skew bound. In the layout of this flow without this step, u_slice3's pin came 24 ps
-# before u_slice0's at the slow corner and 11 ps at the fast one: the arrival paths that reach u_slice3
+# within its skew bound. In a trial of this flow without this step, u_slice3's pin came 31 ps
+# before u_slice0's at the slow corner and 15 ps at the fast one: the arrival paths that reach u_slice3
 # through u_slice2's pass-through had 2.6 ps of setup slack, its commit outputs 151 ps, and its
 # outputs into the merge took some 580 hold cells. Buffers of the tree's own cell go in front of a
 # pin, one at a time, while each brings its arrival at the slow corner nearer to the latest.
