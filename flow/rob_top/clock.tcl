@@ -64,79 +64,27 @@ foreach inst [$block getInsts] {
     lappend leaves [list [$pin getNet] {*}[$pin getAvgXY]]
   }
 }
+# A leaf takes one macro at most: with two on one leaf, the registers there reached 61.9 ps of
+# clock slew at the typical corner, over sign-off's 60 ps.
+set taken {}
 foreach inst $windows {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
   set nearest {}
   foreach leaf $leaves {
     lassign $leaf net leaf_found leaf_x leaf_y
+    if {[lsearch -exact $taken $net] >= 0} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 1]} {
       set nearest [list $net $distance]
     }
   }
+  lappend taken [lindex $nearest 0]
   $pin connect [lindex $nearest 0]
   puts "clock: [$inst getName] on [[lindex $nearest 0] getName], [format %.1f [microns [lindex $nearest 1]]] um from its pin"
 }
-
-# The ingress port registers one level nearer the clock root
-# Hold from in_* counts from the reference register at the mean arrival, with the early derate on its
-# clock path and the late one on the port register's, some 28 ps at the fast corner. Each ingress
-# input then lacks some 40 to 50 ps there, more than the largest delay cell gives (HB4xp67, about
-# 42 ps), and many took two delay cells (runs/area_recovery.rst). A leaf net that
-# drives ingress registers alone is driven from the input of its parent buffer instead, one buffer
-# earlier. In that trial the ingress registers' hold slack towards the rest of the design was 15.8
-# ps at the least at the fast corner and mostly over 30 ps, and their arrival stays within the
-# port-register skew limit (printed below).
-set moved_leaves 0
-set removed_parents 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet_leaf_* [$net getName]]} {
-    continue
-  }
-  set driver {}
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver [$iterm getInst]
-    } else {
-      lappend sinks [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]] || ![llength $sinks]} {
-    continue
-  }
-  set all_ingress 1
-  foreach sink $sinks {
-    if {![string match u_ingress.* [$sink getName]] || [$sink findITerm CLK] eq "NULL"} {
-      set all_ingress 0
-      break
-    }
-  }
-  if {!$all_ingress} {
-    continue
-  }
-  set parent_net [[$driver findITerm A] getNet]
-  set parent {}
-  foreach iterm [$parent_net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set parent [$iterm getInst]
-    }
-  }
-  if {$parent eq "" || ![string match clkbuf_* [$parent getName]]} {
-    continue
-  }
-  set grand_net [[$parent findITerm A] getNet]
-  [$driver findITerm A] disconnect
-  [$driver findITerm A] connect $grand_net
-  incr moved_leaves
-  if {[llength [$parent_net getITerms]] == 1} {
-    odb::dbInst_destroy $parent
-    odb::dbNet_destroy $parent_net
-    incr removed_parents
-  }
-}
-puts "clock: $moved_leaves leaves of ingress registers one level nearer the root, $removed_parents buffers left without loads removed"
 
 # Each slice's clock pin delayed to the latest of the four
 # The tree builder counts the slices by the insertion delay of their views and may leave one early

@@ -78,8 +78,11 @@ proc chain_head {port} {
   }
 }
 
-# the pin that a chain ends on: walking back from the port through buffers and inverters, the
-# input of the one next to the last flop, or the port itself where a flop drives it directly
+# the pin that a chain ends on: walking back from the port through buffers and inverters that
+# serve the chain's end alone, the input of the one next to the last flop, or the pin or port at
+# which the walk stops. A cell whose output has other loads is functional logic and keeps its
+# input: after the repairs, the inverter that gives u_regs.axil_rdata[31] its output stood in
+# front of scan_out[23], and moving its input broke the register's read data.
 proc chain_tail {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set pin $bterm
@@ -93,8 +96,14 @@ proc chain_tail {port} {
     if {[[$driver getMTerm] getName] eq "QN"} {
       return $pin
     }
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-      error "scan leaves: [$inst getName] stands between $port and its chain"
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads != 1 || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return $pin
     }
     set pin [$inst findITerm A]
     set net [$pin getNet]
