@@ -167,8 +167,10 @@ a directed testbench case that runs on the design as built.
 Findings on the landed design
 -----------------------------
 
-A reading of the repository after both levels were signed off gave four more cases. Each is fixed
-at its cause, with a run record, or answered where it did not hold.
+A reading of the repository after both levels were signed off gave four more cases (L1 to L4).
+Each is fixed at its cause, with a run record, or answered where it did not hold. A reading of
+release 1.0's layout (``fd6fbeb``) for the cells that the layout adds to the top and for its setup
+margin gave five more (L5 to L9), taken up for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +220,51 @@ at its cause, with a run record, or answered where it did not hold.
        every stage. The one cause found to be large and avoidable, hold buffers on ``in_*`` behind
        a minimum input delay of 0, rests on a locked port limit and stays.
      - ``make cell-growth``, ``runs/cell_growth.rst``
+   * - L5
+     - 5,478 hold buffers in the top: 2,828 on the ingress inputs ``in_*``, four ``BUFx4`` a bit
+       where sign-off found two too many, and 1,474 on scan links, all but 6 of them on the 3,611
+       links between flops of two clock-tree leaves.
+     - medium
+     - Scan chains are stitched again after the clock tree, leaf by leaf. The ingress paths keep
+       their hold until the routed extraction and then get the delay cells that each lacks, and
+       ``HB3xp67`` and ``HB4xp67`` serve hold repair. Each slice's clock pin is delayed to the latest of the four,
+       and the repair pads no end beyond the hold margin. The hold margin and the locked minimum
+       input delay of 0 stay. 1,173 hold cells remain. The top's sign-off then read +2.7 ps of hold
+       on scan links under different clock gates, under release 1.1's +5 ps target, and that
+       stays open.
+     - ``make cell-growth``, ``runs/area_recovery.rst`` (Hold buffers, Targets)
+   * - L6
+     - 3,913 cells of slew repair, most from late rounds of the repair after detailed routing that
+       buffered 2,749 nets for edges of 113 ps and took the flow's setup slack from +10.5 to
+       +2.4 ps.
+     - medium
+     - Those rounds served the tool's own crosstalk cures, not the Liberty and SDC limits that
+       sign-off applies: the cures are off, and slew and load are repaired at global routing
+       against those limits. The repair after routing finds none left.
+     - ``make cell-growth``, sign-off ``electrical``, ``runs/area_recovery.rst`` (Slew repair)
+   * - L7
+     - 5,069 buffers of design repair at placement, mostly on nets that reach both rows of slices
+       from one strip.
+     - low
+     - Three placements by data flow (regions for the steering register, regions for the merge
+       slots, commit ports between the rows) cost more than they saved and were dropped, and a copy
+       of the steering register for each row is an RTL change that the targets did not need. A
+       soft blockage keeps cells out of the channel between the rows. The count falls with the
+       other fixes but the two buses stay the largest groups.
+     - ``runs/area_recovery.rst`` (Design repair at placement, trials A to D)
+   * - L8
+     - 1,304 tie cells, one for each tied pin of the slices' unused edge inputs.
+     - low
+     - One tie cell serves up to 16 pins within 4 um along a slice edge, about 18 fF against its
+       46 fF limit, and its net is kept from the repair that would give each pin a driver: 87 tie
+       cells.
+     - ``make cell-growth``, sign-off ``electrical``
+   * - L9
+     - The top's worst setup path ran from a steering register placed at x = 40.6 um in the south
+       rows through six repeaters and ``u_slice0``'s pass-through into ``u_slice1``: +10.9 ps at
+       sign-off, +5.1 ps in flat timing.
+     - medium
+     - With the repair's late rounds gone and the slices' clock pins balanced, the path has
+       +90.5 ps at the top's sign-off, with the steering registers where they were; the worst
+       setup path is now ``rst_n`` to ``u_core_ctrl.open``, +24.1 ps, and flat timing +24.9 ps.
+     - sign-off ``slack``, ``make flat-timing``, ``runs/area_recovery.rst`` (Worst setup path)

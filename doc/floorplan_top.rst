@@ -161,8 +161,9 @@ stay inside the die.
 
 At the first synthesis of the current RTL the top's own logic has about 33,850 cells, 19,405 of them
 registers. With the scan flops swapped in, a buffer at each port and the design repaired at
-placement, it takes 45,600 cells and 9,900 um2, which is 27% of the rows, and about 52,500 cells and
-10,900 um2 once the clock trees and the hold buffers are in. The requirement of 56% applies to the
+placement, it takes about 42,800 cells and 9,500 um2, which is 26% of the rows, and about 44,900
+cells and 10,000 um2 once the clock trees and the hold cells are in (release 1.1,
+``runs/area_recovery.rst``). The requirement of 56% applies to the
 partitions. The top's width is set by the four window macros and their logic columns, and its height
 by the slice array, so the top's rows are not filled to that figure.
 
@@ -194,7 +195,10 @@ apart.
 
 The top routes on M2 to M7, clocks on M4 to M7. The slices' abstracts block M1 to M6, so over a
 slice the top has M7 alone, which runs north to south. Wires between the strips therefore cross
-the array horizontally only in the channel between the rows and in the margins.
+the array horizontally only in the channel between the rows and in the margins. The channel's rows
+carry a soft placement blockage: the global placement leaves them empty, and only the repeaters
+and hold cells that the repairs add later may stand there. Merge registers placed in the channel
+left its mouth at the east strip over capacity in global routing (``runs/area_recovery.rst``).
 
 Power grid
 ----------

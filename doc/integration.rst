@@ -32,7 +32,8 @@ and passes only when every check refuses its copy.
      - Timing model at each corner, with both clocks and an arc for every timed port, written
        from the block timed flat. Its setup and clock-to-output figures agree with the flat
        timing of the routed block within 8 ps (1% of the period); the differences seen lie between
-       -4.9 and +6.4 ps (``make handoff`` of the layout of this release).
+       -2.2 and +2.2 ps (``make handoff`` of the layout of release 1.1; -4.9 to +6.4 ps in
+       release 1.0).
    * - ``rob_top/rob_top.v``, ``rob_top_flat.v``
      - Netlist with the slice's module, and flat. Each links against the kit's cells and the
        SRAMs with no black box; the top's own module links against the slice's LEF and Liberty.
@@ -70,15 +71,15 @@ other two, so the allowed skew is the least of the matching slacks:
      - Allowed
      - Set by
    * - Later
-     - 10.9 ps
-     - setup from ``reg_clk`` to ``clk``, slow corner (``u_regs.credit_limit`` to
-       ``u_admit.available``)
+     - 25.9 ps
+     - hold from ``clk`` to ``reg_clk``, fast corner (into ``u_regs.axil_rdata[27]``)
    * - Earlier
-     - 68.0 ps
-     - hold from ``reg_clk`` to ``clk``, fast corner (into ``u_core_ctrl.open``)
+     - 52.4 ps
+     - hold from ``reg_clk`` to ``clk``, fast corner (into ``u_core_ctrl.status_bist_done``)
 
 These figures come on top of the SDC's clock uncertainty (26 ps for setup, 8 ps for hold), which
-the slacks have already paid, and hold for the layout of this release (``build/rob_top/skew``).
+the slacks have already paid, and hold for the layout of release 1.1 (``build/rob_top/skew``).
+Release 1.0 allowed 10.9 ps later and 68.0 ps earlier.
 
 Resets
 ------
@@ -154,9 +155,9 @@ block's origin, and the bump at column i and row j is VDD when i + j is even; th
 all 40 to ``build/rob_top/bumps.tsv``. The M9 mesh lies under them, with each bump midway between a
 VDD and a VSS strap.
 
-At the peak workload, the bench run ``workload`` at the typical corner, the block draws 140.7 mW
-from 0.7 V, 201 mA, or about 10.0 mA for each VDD bump. The IR limit is set at 1.25 times that
-power, 251 mA, or 12.6 mA a bump. The SRAMs are charged at the specification's 4 mW and 3 mW each
+At the peak workload, the bench run ``workload`` at the typical corner, the block draws 139.7 mW
+from 0.7 V, 200 mA, or about 10.0 mA for each VDD bump (release 1.0: 140.7 mW). The IR limit is
+set at 1.25 times that power, 249 mA, or 12.5 mA a bump. The SRAMs are charged at the specification's 4 mW and 3 mW each
 (section Estimates).
 
 IR drop
@@ -182,32 +183,33 @@ and passes only when each is refused.
      - Of 0.7 V
    * - VDD
      - ``rob_top``'s own grid
-     - 7.82
+     - 8.20
      -
-     - 7.82
-     - 1.12%
+     - 8.20
+     - 1.17%
    * - VDD
      - ``u_slice0`` to ``u_slice3``
-     - 8.28 to 9.47
+     - 8.28 to 9.48
      - 4.85
-     - 13.13 to 14.32
+     - 13.13 to 14.33
      - 1.88 to 2.05%
    * - VSS
      - ``rob_top``'s own grid
-     - 9.41
+     - 7.90
      -
-     - 9.41
-     - 1.34%
+     - 7.90
+     - 1.13%
    * - VSS
      - ``u_slice0`` to ``u_slice3``
-     - 9.22 to 9.48
+     - 9.23 to 9.47
      - 4.72
-     - 13.93 to 14.20
+     - 13.94 to 14.19
      - 1.99 to 2.03%
 
 Every instance is within the limit of 3% (21.0 mV) on both rails, with the worst at ``u_slice0`` on
-VDD, 2.05%, under its low payload macro. The figures are from the sign-off runs of the release
-(``runs/top_signoff.rst``), and ``doc/images/ir_vdd.png`` and ``ir_vss.png`` are their maps.
+VDD, 2.05%, under its low payload macro. The figures are from the sign-off runs of release 1.1
+(``runs/top_signoff.rst``, seventh run), and ``doc/images/ir_vdd.png`` and ``ir_vss.png`` are their
+maps.
 
 Estimates
 ---------

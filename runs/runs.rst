@@ -197,3 +197,30 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0; IR worst 2.05% at 1.25x
      - 410.7 x 282.7 um
      - :doc:`top_signoff`
+   * - area recovery, trials A to M
+     - top, copies of the scripts of this work
+     - placement to detailed routing, one change each
+     - see the record
+     -
+     - 0 to 35 gcell edges
+     -
+     - 42,721 to 56,764 cells at global routing
+     - :doc:`area_recovery`
+   * - top sign-off, sixth (area recovery)
+     - top 44,803 placed cells, layout of ``fcb1a7d``
+     - whole sign-off, stopped after ``sdc``: FAIL gatesim, equiv, rtl, clocks
+     - passed
+     - passed
+     - 0
+     - 0
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`
+   * - top sign-off, seventh (area recovery)
+     - top 45,010 placed cells, layout of ``61f3db2``
+     - whole sign-off, PASS, ``--record``
+     - +24.1 / 0 (sign-off)
+     - +2.7
+     - 0
+     - 0; IR VDD 1.08%, VSS 1.08%
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`

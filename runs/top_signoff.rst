@@ -358,3 +358,85 @@ files differ from it only in their time stamps.
 
 CI (``.ci/run``) ran on another clean clone of the same commit at the same time and passed 8 of 8
 steps.
+
+Area recovery, sixth run
+------------------------
+
+The first layout of the area recovery (``runs/area_recovery.rst``) was run whole with ``--record``
+at 12 jobs. Its first start, on the layout of ``eed5cc7``, was stopped within minutes, when the
+project's own scan flush (``make scan-flush-top``) found 19,389 of the top's 19,405 scan flops on
+the chains: the chains stitched after the clock tree had left out 16 flops that the repairs had
+sized to ``SDFHx4``. With that mended (``b5164cd``) and the ingress delay cells aimed 2 ps past
+the hold margin (``fcb1a7d``), the layout held 44,803 placed cells and the run reported::
+
+    FAIL  gatesim      13 of 24 items passed, 401 s
+            fail final/test=workload: ... payload of commit beat 0 of origin 1511 seq 3 differs from the beat received
+    FAIL  equiv        4 of 6 items passed, 408 s
+            fail registers: 2 of 19405 registers' next states differ from the synthesised netlist: u_merge.out_beat[448], u_regs.axil_rdata[31]
+    FAIL  rtl          4 of 6 items passed, 544 s
+    FAIL  clocks       19 of 24 items passed, 1634 s
+            fail port_skew/func/SS/clk: 0.045045 ns (at most 0.04265), u_ingress.beat_data[394]$_DFF_P_/CLK at 0.4452, mean 0.4903; 102 of 1729 port registers over
+            fail slew/func/TT: 61.924 ps (at most 60), u_window.u_ram2.bist_active$_SDFFE_PP0P_/CLK; 6 of 19405 pins over
+
+The gate-level runs failed only on the final netlist, and every other check that had ended passed
+(slack, electrical, DRC, LVS, placement, mutants, coverage, bench). The run was stopped after
+``sdc``; IR drop, power, goals, levels and record did not run. Causes and fixes (``61f3db2``):
+
+- equiv, rtl, gatesim. The walk back from ``scan_out[23]`` to the end of its chain passed through
+  the inverter that gives ``u_regs.axil_rdata[31]`` its output, which the repairs had put in front
+  of the scan-out buffer, and the new stitching moved that inverter's input. A chain's end now
+  moves only cells that serve the chain alone.
+- port_skew. The ingress registers' leaves, driven one buffer nearer the clock root, stood 45.0 ps
+  before the mean at SS on the routed extraction, where the clock stage's estimate had read 22. The
+  step is gone (trial K of the area recovery).
+- slew. Two window macros hung on one leaf of the clock tree. A leaf now takes one macro at most.
+
+Area recovery, seventh run
+--------------------------
+
+The layout of ``61f3db2`` (45,010 placed cells of the top's own logic) was run whole with
+``--record`` at 13 jobs, after the slice's run with the release bars had passed again on the same
+slice (``SIGNOFF PASS rob_slice: 30 passed``, +25.0 ps and +11.3 ps, the figures of release 1.0).
+It ended::
+
+    SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+``record`` wrote 15 figures to ``runs/signoff.csv`` (commit ``86d0117``). Levels found the slice's
+run PASS on the same GDS and RTL. DRC ran on 244 of the die's 1,218 windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (fifth run)
+     - This run
+   * - Setup slack, SS
+     - +10.9 ps
+     - +24.1 ps (``rst_n`` to ``u_core_ctrl.open``)
+   * - Hold slack, FF / SS / TT
+     - +5.2 / +24.6 / +13.8 ps
+     - +2.7 / +21.6 / +12.7 ps (worst: the scan link from
+       ``u_merge.g_slice[3].g_slot[3].slot_beat[196]`` to ``u_merge.g_slice[1].g_slot[1].slot_beat[246]``)
+   * - Placed cells, cell area
+     - 53,842, 10,887.2 um2
+     - 45,010, 10,002.8 um2
+   * - Power of the workload, typical corner
+     - 140.7 mW
+     - 139.7 mW
+   * - IR drop of the top grid, VDD / VSS
+     - 1.08% / 1.08%
+     - 1.08% / 1.08%
+   * - Port-register skew of ``clk``, SS
+     - 35.2 ps
+     - 33.4 ps
+   * - Mutants, coverage
+     - 29 of 30, 19 of 20; 99.7%, 99.6%
+     - the same
+
+The hold target of release 1.1 (+5 ps at the top) is missed: the 11 ends under 5 ps are scan
+links between registers under different clock gates (``runs/area_recovery.rst``, Targets). On the
+same build the project's own steps gave: flat timing +24.9 ps setup at SS, +22.1 ps and +5.0 ps
+hold at SS and FF, +10.3 ps at TT; ``make gatesim`` 24 of 24 chains and 24 of 24 outputs at the
+top, 12 of 12 and 52 of 52 in the slice; ``make handoff`` 19 of 19 checks; ``make clock-skew``
+``reg_clk`` later by up to 25.9 ps and earlier by up to 52.4 ps; ``make ir-maps`` worst 2.05% at
+1.25 times the peak power (``u_slice0``, VDD); ``make targets`` 29 of 29 figures.
