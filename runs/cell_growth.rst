@@ -460,3 +460,12 @@ The minimum input delay of ``in_*`` is a port limit of the specification and of 
 configuration, so the only change that cut the count here needs those limits changed first. Not
 checked: detailed routing, extraction and sign-off of any trial run, and whether the rest of the
 delay that each ingress bit needs can come from the driver outside the block.
+
+Release 1.1
+-----------
+
+The counts above are those of release 1.0 and the layouts before it. Release 1.1 took up their
+causes (``runs/area_recovery.rst``): the hold on ``in_*`` turned out not to rest on the minimum
+input delay alone but on estimates that misplaced the ingress registers against the mean clock
+arrival, on buffers of 17 ps where a delay cell gives 42, and on scan links between clock-tree
+leaves; the top holds 45,010 placed cells with 1,173 hold cells and 87 tie cells.
