@@ -224,3 +224,12 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0; IR VDD 1.08%, VSS 1.08%
      - 410.7 x 282.7 um
      - :doc:`top_signoff`
+   * - release 1.1, clean build
+     - both levels from a clean clone of ``86d0117``
+     - ``make signoff``, 17 of 17 steps, release bars
+     - +24.1 / 0 (sign-off)
+     - +2.7
+     - 0
+     - 0; IR worst 2.05% at 1.25x
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`

@@ -440,3 +440,47 @@ hold at SS and FF, +10.3 ps at TT; ``make gatesim`` 24 of 24 chains and 24 of 24
 top, 12 of 12 and 52 of 52 in the slice; ``make handoff`` 19 of 19 checks; ``make clock-skew``
 ``reg_clk`` later by up to 25.9 ps and earlier by up to 52.4 ps; ``make ir-maps`` worst 2.05% at
 1.25 times the peak power (``u_slice0``, VDD); ``make targets`` 29 of 29 figures.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``86d0117``. A clean clone of it beside the lock, with an empty build folder
+and an empty environment (``env -i PATH=... HOME=$(mktemp -d) TMPDIR=/tmp make signoff
+SIGNOFF_JOBS=12 THREADS=8``), passed every step in 3,458 s (58 minutes)::
+
+    PASS slice-gds (126 s)
+    PASS slice-check (6 s)
+    PASS slice-views (38 s)
+    PASS top-gds (261 s)
+    PASS flat-timing (24 s)
+    PASS gatesim (17 s)
+    PASS gatesim-bad (21 s)
+    PASS signoff-slice (737 s)
+    PASS signoff-top (1927 s)
+    PASS targets (116 s)
+    PASS targets-bad (21 s)
+    PASS handoff (48 s)
+    PASS handoff-bad (17 s)
+    PASS clock-skew (25 s)
+    PASS clock-skew-bad (0 s)
+    PASS ir-maps (17 s)
+    PASS ir-maps-bad (56 s)
+    17 passed, 0 failed
+
+The verdict lines of the two sign-off runs, both with ``--release`` and 12 jobs::
+
+    SIGNOFF PASS rob_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, antenna, faults
+
+The ``lock`` check ran at both levels and passed, and ``record`` found the top's 17 main figures
+within 2% of ``runs/signoff.csv``, which the seventh run had written. The final DEFs of the slice
+and of the top equal, byte for byte, those of the working build that the seventh run judged, and
+the run's figures are the same: setup +24.1 ps and hold +2.7 ps at the top, +25.0 ps and +11.3 ps
+in the slice, 10,002.8 um2 of cells, 139.7 mW. The gate-level scan flush and reset check passed
+(24 of 24 chains and 24 of 24 outputs at the top, 12 of 12 and 52 of 52 in the slice) and caught
+their 4 faulty copies; the hand-off passed its 19 checks and refused its 8 spoiled copies; the
+clock skew allowed is 25.9 ps later and 52.4 ps earlier; the IR maps give 2.05% at worst at 1.25
+times the peak power; ``make targets`` passed 29 figures.
+
+CI (``.ci/run``) ran on another clean clone of ``86d0117`` at the same time and passed 8 of 8 steps
+in 586 s.

@@ -25,12 +25,11 @@ each release's clean build (sections Release 1.0 and Release 1.1).
 
 ## Targets and results
 
-Release 1.1 figures come from the whole sign-off runs of the slice and of the top on the build of commit
-`86d0117` (`runs/top_signoff.rst`, seventh run), from the project's own scripts on the same build,
-and from the testbench. Release 1.0 figures come from the same runs on the
-clean build of `fd6fbeb`. "Sign-off" means the installed `signoff` command. Both levels give
-SIGNOFF PASS in both releases: release 1.0 with the release bars in its clean build; release 1.1
-with the release bars at the slice and with `--record` at the top. `signoff/pending` is empty.
+Release 1.1 figures come from the whole sign-off runs of the slice and of the top in the clean
+build of commit `86d0117` (`runs/top_signoff.rst`, section Release 1.1), from the project's own
+scripts on the same build, and from the testbench; release 1.0 figures from the same runs on the
+clean build of `fd6fbeb`. "Sign-off" means the installed `signoff` command, run with its release
+bars. Both levels give SIGNOFF PASS in both releases, and `signoff/pending` is empty.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|---|
@@ -57,7 +56,7 @@ with the release bars at the slice and with `--record` at the top. `signoff/pend
 | Mutants caught | >= 85% of all, >= 70% of control | top 29 of 30, 19 of 20; slice 27 of 30, 20 of 20 | top 29 of 30, 19 of 20; slice 27 of 30, 20 of 20 | sign-off |
 | Memory BIST | every faulty macro named | 8 of 8 faulty BIST runs give the exact `BIST_MAP`, on the RTL and both netlists | the same | bench run `bist`; sign-off `gatesim` |
 | Scan flush and reset check of the routed netlists | every chain, no unknown control output | 24 of 24 chains, 24 of 24 outputs (top); 12 of 12, 52 of 52 (slice) | 24 of 24 chains, 24 of 24 outputs (top); 12 of 12, 52 of 52 (slice) | `make gatesim` |
-| Hand-off views | each view checked | 19 of 19 checks; 8 of 8 spoiled copies refused | 19 of 19 checks; spoiled copies in the clean build | `make handoff`, `make handoff-bad` |
+| Hand-off views | each view checked | 19 of 19 checks; 8 of 8 spoiled copies refused | 19 of 19 checks; 8 of 8 spoiled copies refused | `make handoff`, `make handoff-bad` |
 
 Static IR drop of release 1.1 at 1.25 times the power of the peak workload, by rail and instance,
 from the IR results of the same two sign-off runs (`make ir-maps`, maps in `doc/images/ir_vdd.png`
@@ -120,10 +119,9 @@ The test command, which CI runs, is:
 It runs the model's unit tests, the sign-off command's lock, design, bench, mutant and coverage
 checks, the slice through synthesis and placement with the floorplan check and equivalence, and
 the early sign-off checks of both levels, in two lanes side by side; it closes with
-`N passed, N failed of N steps`. On a clean clone of commit `fd6fbeb` with 15 cores, in an empty
-environment and beside a `make signoff` of the same commit, `.ci/run` passed 8 of 8 steps in about
-13 minutes: the function lane took 759 s (the top's mutants and coverage 493 s) and the layout
-lane 625 s (the slice's early check 568 s).
+`N passed, N failed of N steps`. On a clean clone of commit `86d0117` with 15 cores, in an empty
+environment and beside a `make signoff` of the same commit, `.ci/run` passed 8 of 8 steps in 586 s
+(the top's function checks 417 s, the slice's early check 376 s).
 
 `make signoff` builds every level from a clean checkout to GDS, runs flat timing at every corner,
 the gate-level scan flush and reset check with their faulty copies (`make gatesim`,
@@ -131,9 +129,10 @@ the gate-level scan flush and reset check with their faulty copies (`make gatesi
 the own target figures (`make targets`, `make targets-bad`), the hand-off views into
 `build/handoff` (`make handoff`, `make handoff-bad`), the allowed clock skew (`make clock-skew`,
 `make clock-skew-bad`) and the IR maps (`make ir-maps`, `make ir-maps-bad`), each step with its
-verdict and time. On a clean clone of `fd6fbeb`, with an empty build folder and an empty
-environment, it passed 17 of 17 steps in 96 minutes, both sign-off runs with SIGNOFF PASS under
-the release bars (`runs/top_signoff.rst`, section Release 1.0).
+verdict and time. On a clean clone of `86d0117`, with an empty build folder and an empty
+environment, it passed 17 of 17 steps in 58 minutes with `SIGNOFF_JOBS=12 THREADS=8`, both sign-off
+runs with SIGNOFF PASS under the release bars (`runs/top_signoff.rst`, section Release 1.1); release
+1.0's took 96 minutes with the defaults.
 Other targets: `make bench` (the testbench in Verilator; `tools/sim.mk` adds the same runs in the
 four-state simulator),
 `make model` (the protocol models; installs rumur), `make synth-slice synth-top`, `make slice-gds`,
