@@ -91,7 +91,8 @@ Not run
 ~~~~~~~
 
 - The trial runs of the area recovery were not signed off (``runs/area_recovery.rst``, Trial
-  runs), nor was the scan-link ECO that the hold miss would take.
+  runs). The scan-link ECO that met the hold target in a sign-off run of the slack check alone
+  (trial N, 134 more cells) was not run whole and is not in the release.
 - The slice was not rebuilt, and its hold buffers were not taken up.
 - Everything under Not run for release 1.0 below.
 

@@ -285,9 +285,9 @@ Hold at the top. The top's sign-off read 11 scan links below 5 ps at the fast co
 the steering register). The flow's timing read them at 5 ps and more: on the worst, 10.6 ps, on its
 own extraction and on an exact one alike, and sign-off's clock reached the capturing register 7.6 ps
 later against the launching one. An ECO that gave each scan link short of 13 ps in the flow an
-``HB1xp67`` (134 cells, 45,144 placed cells) left the flow's hold at +4.8 ps on another end; it was
-not signed off and is not in the release. Flat timing, which uses the flow's timer on sign-off's
-modes, reads +5.0 ps at the fast corner.
+``HB1xp67`` (trial N) met the target in a sign-off run of the slack check alone, at the cost of 134
+cells; it came after the release's whole sign-off and is not in the release. Flat timing, which uses
+the flow's timer on sign-off's modes, reads +5.0 ps at the fast corner.
 
 Trial runs
 ----------
@@ -374,6 +374,14 @@ cells out; "placed cells" are those of ``scripts/cell_growth.py``, which count t
      - 124 fewer hold buffers at global routing, but the clock-tree stage's setup repair ended at
        -33.3 ps against +8.1 ps, and global routing added 756 timing-repair buffers against 59.
        Dropped.
+   * - N
+     - ``86d0117`` with the ECO stage (``flow/rob_top/eco.tcl``) also giving each SI pin whose hold
+       in the flow falls short of 13 ps (the 5 ps margin and 8 ps) at either corner one delay cell,
+       chosen from the table of the ingress cells, in front of the pin, routed incrementally with
+       the stage's slew buffers
+     - 134 ``HB1xp67`` on scan links, 45,144 placed cells, flow hold +4.8 ps at FF and setup
+       +23.6 ps at SS. ``signoff run --only slack`` of that layout: setup +25.8 ps, hold +5.4 ps.
+       Not run whole, and not in release 1.1.
    * - M
      - S3 without kept tie nets, with ``HB1xp67`` and ``HB2xp67`` free for hold as well
      - The repair took ``HB1xp67`` (12 to 18 ps at the fast corner) for 1,985 of 2,811 hold cells
@@ -387,7 +395,8 @@ Not run or not checked
 - The slice was not rebuilt, since no cause lay in it; its 4,096 hold buffers (2,370 on its
   arrival inputs, 1,002 on scan links, ``runs/cell_growth.rst``) have the same kinds of cause as
   the top's and were not taken up.
-- The trial runs were not signed off, and trials A to E ran on the flow of the early scripts S1
-  and S2; their figures compare each with its own reference run, not with release 1.1.
+- The trial runs were not signed off (trial N only by the slack check alone), and trials A to E
+  ran on the flow of the early scripts S1 and S2; their figures compare each with its own
+  reference run, not with release 1.1.
 - No crosstalk analysis was run at any level: sign-off has none, and the tool's own estimate
   (which set the 113 ps aim of the cures) is not kept in this flow.

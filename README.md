@@ -34,7 +34,7 @@ bars. Both levels give SIGNOFF PASS in both releases, and `signoff/pending` is e
 | Target | Limit | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 853 ps, slack >= 0 (1.1: top +15 ps, flat +10 ps) | slice +25.0 ps; top +10.9 ps; flat +5.1 ps | slice +25.0 ps; top +24.1 ps; flat +24.9 ps | sign-off of each level; `make flat-timing` |
-| Hold at SS and FF, 8 ps | slack >= 0 (1.1: at least +5 ps at the top and in flat timing) | slice +11.3 ps; top +5.2 ps; flat +25.1 ps (SS), +5.2 ps (FF) | slice +11.3 ps; top +2.7 (target +5 missed) ps; flat +22.1 ps (SS), +5.0 ps (FF) | sign-off; `make flat-timing` |
+| Hold at SS and FF, 8 ps | slack >= 0 (1.1: at least +5 ps at the top and in flat timing) | slice +11.3 ps; top +5.2 ps; flat +25.1 ps (SS), +5.2 ps (FF) | slice +11.3 ps; top +2.7 ps (target +5 ps missed); flat +22.1 ps (SS), +5.0 ps (FF) | sign-off; `make flat-timing` |
 | Cells, top's own, placed | 1.1: at most 45,000 | 53,842 | 45,010 (missed by 10) | `make cell-growth` |
 | Hold buffers of the top | 1.1: at most 2,000 | 5,478 | 1,173 | `make cell-growth` |
 | Cell area of the top's own cells | 1.1: no rise | 10,887.2 um2 | 10,002.8 um2 | sign-off `cell_area_um2` |
@@ -89,8 +89,9 @@ Open and known weaknesses:
   between merge, buffer and steering registers under different clock gates, which the flow's own
   timing read at 5 ps and more: on the worst, sign-off's clock came 7.6 ps later at the capturing
   register against the launching one than the flow's, on the flow's extraction and on an exact one
-  alike. A trial ECO that gave every scan link short of 13 ps in the flow a delay cell (134 cells)
-  left the flow at +4.8 ps elsewhere and was not run through sign-off (`runs/area_recovery.rst`).
+  alike. A trial ECO that gave every scan link short of 13 ps in the flow one `HB1xp67` (134 cells,
+  45,144 placed cells) read +5.4 ps of hold and +25.8 ps of setup in a sign-off run of the slack
+  check alone; it was not run whole and is not in release 1.1 (`runs/area_recovery.rst`, trial N).
 - The top's own logic holds 45,010 placed cells against the release 1.1 target of 45,000, a miss of
   10 cells. The steering register's arrival buses to both rows of slices (1,597 repair buffers) and
   the east slices' commit buses into the merge (2,042) still take the most repair; three placements
