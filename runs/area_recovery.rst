@@ -374,6 +374,10 @@ cells out; "placed cells" are those of ``scripts/cell_growth.py``, which count t
      - 124 fewer hold buffers at global routing, but the clock-tree stage's setup repair ended at
        -33.3 ps against +8.1 ps, and global routing added 756 timing-repair buffers against 59.
        Dropped.
+   * - M
+     - S3 without kept tie nets, with ``HB1xp67`` and ``HB2xp67`` free for hold as well
+     - The repair took ``HB1xp67`` (12 to 18 ps at the fast corner) for 1,985 of 2,811 hold cells
+       after routing. Dropped.
    * - N
      - ``86d0117`` with the ECO stage (``flow/rob_top/eco.tcl``) also giving each SI pin whose hold
        in the flow falls short of 13 ps (the 5 ps margin and 8 ps) at either corner one delay cell,
@@ -382,10 +386,6 @@ cells out; "placed cells" are those of ``scripts/cell_growth.py``, which count t
      - 134 ``HB1xp67`` on scan links, 45,144 placed cells, flow hold +4.8 ps at FF and setup
        +23.6 ps at SS. ``signoff run --only slack`` of that layout: setup +25.8 ps, hold +5.4 ps.
        Not run whole, and not in release 1.1.
-   * - M
-     - S3 without kept tie nets, with ``HB1xp67`` and ``HB2xp67`` free for hold as well
-     - The repair took ``HB1xp67`` (12 to 18 ps at the fast corner) for 1,985 of 2,811 hold cells
-       after routing. Dropped.
 
 Not run or not checked
 ----------------------
