@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # rebuffer1743/A 409 ps against 320 at SS. Each such input gets a buffer halfway along the straight
 # line from its driver, only the new cells move, and only the nets that changed are routed again.
 # Any other limit past on extraction stops the stage.
+# The same stage gives register inputs short of hold at either corner a delay cell each (below).
 read_stage 5_route
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
@@ -15,6 +16,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_wire_rc -clock -layer M5
 
 set eco_buffer BUFx4_ASAP7_75t_R
+set scan_hold_extra 8
 set spef $::env(RESULTS_DIR)/5_eco.spef
 
 proc extracted_timing {spef} {
@@ -46,32 +48,138 @@ proc pin_location {pin} {
   return [list [$box xCenter] [$box yCenter]]
 }
 
-extracted_timing $spef
-set slews [limit_violators -max_slew]
-puts "eco: [llength $slews] pins past their slew limit before the ECO: [join [lmap row $slews {lindex $row 0}] {, }]"
-foreach kind {-max_capacitance -max_fanout} {
-  if {[llength [limit_violators $kind]]} {
-    error "eco: pins past their $kind limit, which this stage does not mend: [limit_violators $kind]"
+# Inputs past their slew limit on the extraction, by net. Any other limit past stops the stage.
+proc slew_loads {} {
+  set slews [limit_violators -max_slew]
+  puts "eco: [llength $slews] pins past their slew limit: [join [lmap row $slews {lindex $row 0}] {, }]"
+  foreach kind {-max_capacitance -max_fanout} {
+    if {[llength [limit_violators $kind]]} {
+      error "eco: pins past their $kind limit, which this stage does not mend: [limit_violators $kind]"
+    }
   }
+  set loads_of {}
+  foreach row $slews {
+    set pin [lindex $row 0]
+    set pin_object [get_pins $pin]
+    if {[get_property $pin_object direction] ne "input"} {
+      error "eco: $pin, past its slew limit, is no input"
+    }
+    set net [get_full_name [get_nets -of_objects $pin_object]]
+    dict lappend loads_of $net $pin
+  }
+  return $loads_of
 }
 
-# loads to buffer, by net
-set loads_of {}
-foreach row $slews {
-  set pin [lindex $row 0]
-  set pin_object [get_pins $pin]
-  if {[get_property $pin_object direction] ne "input"} {
-    error "eco: $pin, past its slew limit, is no input"
+# Register inputs whose hold falls short at either corner get one delay cell each, in front of the
+# pin, of the delay that they lack (the table of the ingress cells): scan inputs SI short of the
+# margin plus scan_hold_extra, and every other input short of the margin itself.
+# - Scan links: the whole sign-off of the layout without this step read 11 scan links between
+#   leaves under different clock gates below 5 ps of hold at the fast corner, down to 2.7 ps, against
+#   a target of 5 ps. The flow read the worst of them at 10.6 ps, on its own extraction and on an
+#   exact one alike: sign-off's clock arrival at the capturing register came 7.6 ps later against
+#   the launching one.
+# - Other inputs: the hold repair on extraction can leave an end just under its margin, and the
+#   ECO's own routing moves the clock arrivals a little: after the scan cells went in, the flow read
+#   cm_ready to u_merge.out_beat[23] at 4.76 ps and flat timing at 4.87 ps at the fast corner.
+# A cell goes in only where the input's setup slack keeps the setup margin beyond the cell's slow
+# delay; an input short of that, or a port short of hold, stops the stage. Returns pin and cell
+# pairs.
+proc hold_choices {} {
+  set si_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && [$master findMTerm SI] ne "NULL"} {
+      lappend si_pins [get_pins [$inst getName]/SI]
+    }
   }
-  set net [get_full_name [get_nets -of_objects $pin_object]]
-  dict lappend loads_of $net $pin
+  set scan_margin [expr {$::hold_margin + $::scan_hold_extra}]
+  set lacks {}
+  foreach scene {fast slow} {
+    foreach {to margin} [list {} $::hold_margin $si_pins $scan_margin] {
+      set to_args {}
+      set count 10000
+      if {[llength $to]} {
+        set to_args [list -to $to]
+        set count [llength $to]
+      }
+      foreach path [find_timing_paths {*}$to_args -path_delay min -scene $scene -endpoint_path_count 1 \
+          -group_path_count $count -slack_max $margin] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {![llength [get_pins -quiet $endpoint]]} {
+          error "eco: port $endpoint has [get_property $path slack] ps of hold at the $scene corner"
+        }
+        set lack [expr {$margin - [get_property $path slack]}]
+        if {![dict exists $lacks $endpoint $scene] || [dict get $lacks $endpoint $scene] < $lack} {
+          dict set lacks $endpoint $scene $lack
+        }
+      }
+    }
+  }
+  set choices {}
+  set scan_count 0
+  dict for {pin by_scene} $lacks {
+    set fast 0
+    set slow 0
+    dict with by_scene {}
+    foreach {cell fast_delay slow_delay} $::ingress_hold_cells {
+      if {$fast_delay >= $fast && $slow_delay >= $slow} {
+        break
+      }
+    }
+    if {$fast_delay < $fast || $slow_delay < $slow} {
+      error "eco: $pin lacks $fast ps of hold at the fast corner and $slow ps at the slow one, more\
+        than one cell gives"
+    }
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$setup - $slow_delay < $::setup_margin} {
+      error "eco: $pin has $setup ps of setup slack, too little for $cell ($slow_delay ps)"
+    }
+    lappend choices $pin $cell
+    if {[string match */SI $pin]} {
+      incr scan_count
+    }
+    puts [format "eco: %s lacks %.1f ps (fast) and %.1f ps (slow) of hold, setup slack %.1f ps: %s" \
+      $pin $fast $slow $setup $cell]
+  }
+  puts "eco: [expr {[llength $choices] / 2}] register inputs short of hold, $scan_count of them scan\
+    links short of $scan_margin ps, the others short of $::hold_margin ps"
+  return $choices
 }
 
+# Rounds of edits, each on the extraction of the round before, until nothing is left to mend; a
+# round's routing can move what the round before settled.
+set eco_rounds 3
 set block [ord::get_db_block]
-set edited_nets {}
-set new_insts {}
-if {[dict size $loads_of]} {
+set all_new 0
+extracted_timing $spef
+for {set round 1} {1} {incr round} {
+  set loads_of [slew_loads]
+  set hold_pins [hold_choices]
+  if {![dict size $loads_of] && ![llength $hold_pins]} {
+    break
+  }
+  if {$round > $eco_rounds} {
+    error "eco: after $eco_rounds rounds, [dict size $loads_of] nets past their slew limit and\
+      [expr {[llength $hold_pins] / 2}] register inputs short of hold are left"
+  }
+  puts "eco: round $round"
+  set edited_nets {}
+  set new_insts {}
   global_route -start_incremental
+  foreach {pin cell} $hold_pins {
+    lassign [pin_location $pin] x y
+    set inst [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
+      -location [list [microns [expr {$x - [dbu 1.0]}]] [microns $y]] -buffer_name hold -net_name hold_net]
+    set db_inst [$block findInst [get_full_name $inst]]
+    lappend new_insts $db_inst
+    foreach iterm [$db_inst getITerms] {
+      set db_net [$iterm getNet]
+      if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+        lappend edited_nets $db_net
+      }
+    }
+    puts "eco: [get_full_name $inst] ($cell) in front of $pin"
+  }
   dict for {net loads} $loads_of {
     set drivers [get_pins -of_objects [get_nets $net] -filter "direction == output"]
     if {[llength $drivers] != 1} {
@@ -98,8 +206,9 @@ if {[dict size $loads_of]} {
     }
     puts "eco: [get_full_name $inst] at $location um drives [join $loads {, }] of $net"
   }
+  incr all_new [llength $new_insts]
 
-  # Only the new buffers move: every other cell is locked while they are legalised.
+  # Only the new cells move: every other cell is locked while they are legalised.
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
@@ -128,7 +237,7 @@ set left [limit_violators -max_slew]
 foreach kind {-max_capacitance -max_fanout} {
   lappend left {*}[limit_violators $kind]
 }
-puts "eco: [llength $new_insts] buffers added"
+puts "eco: $all_new cells added"
 puts "limit violators: [llength $left]"
 foreach row $left {
   puts "  [join $row { }]"
