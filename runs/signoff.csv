@@ -18,15 +18,15 @@ rob_slice,wire_length_um,449837
 rob_top,bench_beat_rate_pct,100
 rob_top,bench_cycles,8112
 rob_top,bench_header_rate_pct,100
-rob_top,cell_area_um2,10002.8
+rob_top,cell_area_um2,10010.7
 rob_top,core_area_um2,115345
 rob_top,die_area_um2,116097
 rob_top,excepted_endpoints,0
 rob_top,exceptions,5
-rob_top,hold_slack_ns,0.002699
+rob_top,hold_slack_ns,0.005405
 rob_top,period_ns,0.853
-rob_top,power_mw,139.672
-rob_top,setup_slack_ns,0.024051
+rob_top,power_mw,139.675
+rob_top,setup_slack_ns,0.025843
 rob_top,synth_cells,33841
 rob_top,timed_endpoints,127160
-rob_top,wire_length_um,878939
+rob_top,wire_length_um,879198

@@ -106,3 +106,22 @@ output_ns = [0.0, 0.768]
 [[rebuilt]]
 committed = "signoff/rob_top.sources.toml"
 built = "build/rob_top/power_sources.toml"
+
+# Targets of release 1.1 that the top's sign-off measures (doc/release_notes.rst, release 1.1):
+# setup at least +15 ps and hold not below +5 ps over the corners, and neither the top's own cell
+# area nor the power of the peak workload above release 1.0's 10,887.2 um2 and 140.7 mW.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10887.2
+
+[[goal]]
+figure = "power_mw"
+max = 140.7
