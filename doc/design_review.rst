@@ -170,7 +170,8 @@ Findings on the landed design
 A reading of the repository after both levels were signed off gave four more cases (L1 to L4).
 Each is fixed at its cause, with a run record, or answered where it did not hold. A reading of
 release 1.0's layout (``fd6fbeb``) for the cells that the layout adds to the top and for its setup
-margin gave five more (L5 to L9), taken up for release 1.1.
+margin gave five more (L5 to L9), taken up for release 1.1. The whole sign-off of release 1.1's
+layout gave one more (L10), fixed in release 1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +230,8 @@ margin gave five more (L5 to L9), taken up for release 1.1.
        their hold until the routed extraction and then get the delay cells that each lacks, and
        ``HB3xp67`` and ``HB4xp67`` serve hold repair. Each slice's clock pin is delayed to the latest of the four,
        and the repair pads no end beyond the hold margin. The hold margin and the locked minimum
-       input delay of 0 stay. 1,173 hold cells remain. The top's sign-off then read +2.7 ps of hold
-       on scan links under different clock gates, under release 1.1's +5 ps target, and that
-       stays open.
+       input delay of 0 stay. 1,173 hold cells remain in release 1.1, 1,308 in release 1.1.1
+       (L10).
      - ``make cell-growth``, ``runs/area_recovery.rst`` (Hold buffers, Targets)
    * - L6
      - 3,913 cells of slew repair, most from late rounds of the repair after detailed routing that
@@ -268,3 +268,15 @@ margin gave five more (L5 to L9), taken up for release 1.1.
        +90.5 ps at the top's sign-off, with the steering registers where they were; the worst
        setup path is now ``rst_n`` to ``u_core_ctrl.open``, +24.1 ps, and flat timing +24.9 ps.
      - sign-off ``slack``, ``make flat-timing``, ``runs/area_recovery.rst`` (Worst setup path)
+   * - L10
+     - Release 1.1's top sign-off read +2.7 ps of hold at the fast corner, under the release's
+       +5 ps target, on 11 scan links between registers under different clock gates, which the
+       flow's own timing read at 5 ps and more (10.6 ps on the worst).
+     - medium
+     - The ECO stage after detailed routing gives each register input short of hold one delay
+       cell of the delay it lacks: scan inputs short of the margin plus 8 ps, for the 7.6 ps by
+       which sign-off read the capturing clock later, and other inputs short of the margin, in
+       rounds on each new extraction. 135 ``HB1xp67``; the top's sign-off reads +5.4 ps at FF and
+       flat timing +5.1 ps.
+     - sign-off ``slack`` and ``goals`` (eighth top run), ``make flat-timing``,
+       ``runs/area_recovery.rst`` (Hold at the top)

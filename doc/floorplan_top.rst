@@ -161,8 +161,8 @@ stay inside the die.
 
 At the first synthesis of the current RTL the top's own logic has about 33,850 cells, 19,405 of them
 registers. With the scan flops swapped in, a buffer at each port and the design repaired at
-placement, it takes about 42,800 cells and 9,500 um2, which is 26% of the rows, and about 44,900
-cells and 10,000 um2 once the clock trees and the hold cells are in (release 1.1,
+placement, it takes about 42,800 cells and 9,500 um2, which is 26% of the rows, and about 45,100
+cells and 10,000 um2 once the clock trees and the hold cells are in (release 1.1.1,
 ``runs/area_recovery.rst``). The requirement of 56% applies to the
 partitions. The top's width is set by the four window macros and their logic columns, and its height
 by the slice array, so the top's rows are not filled to that figure.

@@ -32,8 +32,8 @@ and passes only when every check refuses its copy.
      - Timing model at each corner, with both clocks and an arc for every timed port, written
        from the block timed flat. Its setup and clock-to-output figures agree with the flat
        timing of the routed block within 8 ps (1% of the period); the differences seen lie between
-       -2.2 and +2.2 ps (``make handoff`` of the layout of release 1.1; -4.9 to +6.4 ps in
-       release 1.0).
+       -2.2 and +2.2 ps (``make handoff`` of the layouts of release 1.1 and 1.1.1; -4.9 to +6.4 ps
+       in release 1.0).
    * - ``rob_top/rob_top.v``, ``rob_top_flat.v``
      - Netlist with the slice's module, and flat. Each links against the kit's cells and the
        SRAMs with no black box; the top's own module links against the slice's LEF and Liberty.
@@ -78,7 +78,7 @@ other two, so the allowed skew is the least of the matching slacks:
      - hold from ``reg_clk`` to ``clk``, fast corner (into ``u_core_ctrl.status_bist_done``)
 
 These figures come on top of the SDC's clock uncertainty (26 ps for setup, 8 ps for hold), which
-the slacks have already paid, and hold for the layout of release 1.1 (``build/rob_top/skew``).
+the slacks have already paid, and hold for the layouts of release 1.1 and 1.1.1 (``build/rob_top/skew``).
 Release 1.0 allowed 10.9 ps later and 68.0 ps earlier.
 
 Resets
@@ -207,8 +207,8 @@ and passes only when each is refused.
      - 1.99 to 2.03%
 
 Every instance is within the limit of 3% (21.0 mV) on both rails, with the worst at ``u_slice0`` on
-VDD, 2.05%, under its low payload macro. The figures are from the sign-off runs of release 1.1
-(``runs/top_signoff.rst``, seventh run), and ``doc/images/ir_vdd.png`` and ``ir_vss.png`` are their
+VDD, 2.05%, under its low payload macro. The figures are from the sign-off runs of the clean build
+of release 1.1.1 (``runs/top_signoff.rst``, section Release 1.1.1), equal to release 1.1's, and ``doc/images/ir_vdd.png`` and ``ir_vss.png`` are their
 maps.
 
 Estimates

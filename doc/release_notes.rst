@@ -1,10 +1,102 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 of ``rob_top`` is the commit that the README names; release 1.1 is ``86d0117`` and
+release 1.0 ``fd6fbeb``. It is release 1.1 with one change in the top's layout flow: the ECO stage
+after detailed routing gives each register input short of hold a delay cell (``flow/rob_top/eco.tcl``;
+``runs/area_recovery.rst``, Hold at the top; Design review, finding L10). The RTL, the testbench,
+the constraints, the floorplan, every stage up to detailed routing, and the slice with its views are
+those of release 1.1. The record of its clean build is in ``runs/top_signoff.rst`` (section
+Release 1.1.1).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Hold at the top: release 1.1's sign-off read +2.7 ps of hold at the fast corner, against the
+  release's target of +5 ps, on 11 scan links between registers under different clock gates,
+  where sign-off read the capturing clock up to 7.6 ps later than the flow's own timing did. The ECO
+  stage now gives each scan input short of 13 ps of hold in the flow (the 5 ps margin and 8 ps),
+  and each other register input short of the 5 ps margin, one delay cell of the delay it lacks,
+  where setup keeps its 15 ps margin, in rounds on each new extraction: 135 ``HB1xp67``.
+- The top's sign-off configuration states release 1.1's targets that sign-off measures as goals:
+  setup at least +15 ps, hold at least +5 ps, cell area at most 10,887.2 um2 and power of the peak
+  workload at most 140.7 mW.
+- ``signoff/pending`` lists the target that stays missed, the top's placed cells, as a row of the
+  project's own.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Release 1.1.1
+   * - Placed cells of the top's own logic (target at most 45,000)
+     - 53,842
+     - 45,010
+     - 45,145
+   * - Hold cells of the top (target at most 2,000)
+     - 5,478
+     - 1,173
+     - 1,308
+   * - Setup slack at SS: top sign-off, flat timing (targets +15 and +10 ps)
+     - +10.9 ps, +5.1 ps
+     - +24.1 ps, +24.9 ps
+     - +25.8 ps, +26.3 ps
+   * - Hold slack: top sign-off at FF, flat at SS and FF (target +5 ps)
+     - +5.2 ps; +25.1 and +5.2 ps
+     - +2.7 ps; +22.1 and +5.0 ps
+     - +5.4 ps; +23.6 and +5.1 ps
+   * - Cell area of the top's own cells
+     - 10,887.2 um2
+     - 10,002.8 um2
+     - 10,010.7 um2
+   * - Power of the peak workload, typical corner
+     - 140.7 mW
+     - 139.7 mW
+     - 139.7 mW
+   * - IR drop of the top grid at 1x peak power, VDD / VSS
+     - 1.08% / 1.08%
+     - 1.08% / 1.08%
+     - 1.08% / 1.08%
+   * - Port-register skew of ``clk`` at SS (limit 42.65 ps)
+     - 35.2 ps
+     - 33.4 ps
+     - 33.4 ps
+
+The release 1.1.1 figures are those of the top's eighth whole sign-off, ``make flat-timing`` and
+``make cell-growth`` on the same build (``runs/top_signoff.rst``). Every other figure of release
+1.1 below is kept (section Release 1.1.1 of ``runs/top_signoff.rst`` gives those of the clean
+build).
+
+Weaknesses
+~~~~~~~~~~
+
+- The top's own logic holds 45,145 placed cells, 145 over the target of 45,000 (``signoff/pending``).
+  The steering register's arrival buses to both rows and the east slices' commit buses still take
+  1,597 and 2,042 repair buffers.
+- The hold fix allows for a difference of up to 7.6 ps between the flow's timing and sign-off's on
+  scan links under different clock gates, whose cause was not found; the worst hold at the top's
+  sign-off is +5.4 ps, within 0.4 ps of the target.
+- The weaknesses of release 1.1 below stand, but for the hold at the top's sign-off.
+
+Not run
+~~~~~~~
+
+- The slice was not rebuilt.
+- Everything under Not run for release 1.1 below, but the ECO of trial N, which is now in the
+  release and was run whole.
+
 Release 1.1
 -----------
 
-Release 1.1 of ``rob_top`` is the commit that the README names; release 1.0 is ``fd6fbeb``. The
+Release 1.1 of ``rob_top`` is commit ``86d0117``; release 1.0 is ``fd6fbeb``. The
 RTL, the testbench, the constraints, the floorplan's outline, channels, pin edges and layers, the
 slice and its views are those of release 1.0. Only the top's layout flow changed, to recover the
 cells that the layout adds to the top and its setup margin (``runs/area_recovery.rst``, and

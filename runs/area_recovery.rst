@@ -6,9 +6,10 @@ gave it, and its top sign-off read +10.9 ps of setup slack. This record follows 
 growth found in that layout to its fix, with the counts before and after and the worst paths. The
 "before" figures come from the release 1.0 build (``make cell-growth`` on its final DEF, the top's
 fifth whole sign-off and the flow's logs), the "after" figures from the build of commit
-``86d0117``, whose whole top sign-off is the seventh run of ``runs/top_signoff.rst``. Trial runs are
-listed apart at the end; each changed one thing against the scripts named there, and none of them
-was signed off.
+``86d0117``, whose whole top sign-off is the seventh run of ``runs/top_signoff.rst``. Release
+1.1.1 (``298edfe``) adds to release 1.1 only the hold step of the ECO stage (Hold at the top,
+below); its figures come from the eighth run. Trial runs are listed apart at the end; each changed
+one thing against the scripts named there, and none of them was signed off whole.
 
 The slice is unchanged: no cause lay in it. Its views, GDS and sign-off figures are those of
 release 1.0.
@@ -25,46 +26,59 @@ caps and fill left out, as sign-off's ``placed_cells`` counts them):
    * - Cause
      - Release 1.0
      - Release 1.1
+     - Release 1.1.1
    * - Synthesized cells
      - 33,691
+     - 33,258
      - 33,258
    * - Port buffers
      - 1,390
      - 1,418
+     - 1,418
    * - Tie cells
      - 1,304
+     - 87
      - 87
    * - Scan
      - 900
      - 1,070
+     - 1,070
    * - Design repair in timing-driven placement
      - 5,069
+     - 4,283
      - 4,283
    * - Slew, capacitance and fanout repair
      - 3,913
      - 593
+     - 593
    * - Timing repair
      - 760
+     - 1,709
      - 1,709
    * - Clock tree
      - 1,337
      - 1,419
+     - 1,419
    * - Hold buffers
      - 5,478
      - 1,173
+     - 1,308
    * - ECO stage
+     - 0
      - 0
      - 0
    * - Placed cells
      - 53,842
      - 45,010
+     - 45,145
 
 The scan class grew by 170 cells: the buffer tree of ``scan_en``, which the repair builds at
 placement for its fanout limit of 24, follows the placement. The clock tree holds 3 buffers in
 front of slice clock pins. Timing repair rose by 949 cells: without the crosstalk cures the nets into
 the slices get no sharper drivers from the slew repair, and the setup repair at placement and at
 the clock tree buffers the late ones among them instead. The target of 45,000 placed cells is
-missed by 10 (Targets, below).
+missed by 10 in release 1.1 and by 145 in release 1.1.1, whose ECO stage adds 135 hold cells
+(Targets, below).
 
 Hold buffers
 ------------
@@ -131,6 +145,9 @@ links within a leaf), 20 on other register data inputs, 30 on the slices' and ma
 and 6 on other ports. Most ingress inputs lack more than one ``HB4xp67`` gives at the fast corner,
 so they take a second, small cell; moving their registers earlier on the clock tree to spare it
 broke the port-register skew limit (trial K).
+
+After (release 1.1.1): 1,308 hold cells, the 1,173 above and 135 ``HB1xp67`` of the ECO stage, 134
+on scan links and one on ``u_merge.out_beat[23]/D`` (Hold at the top, below).
 
 Slew repair
 -----------
@@ -252,42 +269,69 @@ Targets
    * - Target of release 1.1
      - Release 1.0
      - Release 1.1
-     - Verdict
+     - Release 1.1.1
+     - Verdict (release 1.1.1)
    * - Placed cells of the top's own logic at most 45,000
      - 53,842
      - 45,010
-     - missed by 10
+     - 45,145
+     - missed by 145, listed in ``signoff/pending``
    * - Hold buffers of the top at most 2,000
      - 5,478
      - 1,173
+     - 1,308
      - met
    * - Setup at SS: top sign-off at least +15 ps, flat at least +10 ps
      - +10.9 ps, +5.1 ps
      - +24.1 ps, +24.9 ps
+     - +25.8 ps, +26.3 ps
      - met
    * - Hold at SS and FF not below +5 ps, top sign-off and flat
      - +5.2 ps; flat +25.1 (SS), +5.2 (FF)
      - +2.7 ps (FF), +21.6 ps (SS); flat +22.1 (SS), +5.0 (FF)
-     - missed at the top's sign-off
+     - +5.4 ps (FF), +23.4 ps (SS); flat +23.6 (SS), +5.1 (FF)
+     - met
    * - Cell area of the top's own cells and power of the peak workload do not rise
      - 10,887.2 um2, 140.7 mW
      - 10,002.8 um2, 139.7 mW
+     - 10,010.7 um2, 139.7 mW
      - met
 
-Placed cells. The best layout of this work, with the ingress registers' leaves one buffer nearer the
-clock root, held 44,803 cells and failed the port-register skew limit (trial K). Without it the
-release holds 45,010; the two buses of the design repair (1,597 and 2,042 buffers) are what limits
-it, and the three placements by data flow tried against them (trials A to C) cost more than they
-saved.
+Release 1.1.1's figures are those of the top's eighth whole sign-off (``runs/top_signoff.rst``)
+and of ``make flat-timing`` and ``make cell-growth`` on the same build. The top's sign-off now
+checks the targets of setup, hold, cell area and power as goals of ``signoff/rob_top.toml``.
 
-Hold at the top. The top's sign-off read 11 scan links below 5 ps at the fast corner, down to
-2.7 ps, all between registers under different clock gates (merge slots, the buffer after admission,
-the steering register). The flow's timing read them at 5 ps and more: on the worst, 10.6 ps, on its
-own extraction and on an exact one alike, and sign-off's clock reached the capturing register 7.6 ps
-later against the launching one. An ECO that gave each scan link short of 13 ps in the flow an
-``HB1xp67`` (trial N) met the target in a sign-off run of the slack check alone, at the cost of 134
-cells; it came after the release's whole sign-off and is not in the release. Flat timing, which uses
-the flow's timer on sign-off's modes, reads +5.0 ps at the fast corner.
+Placed cells. The best layout of this work, with the ingress registers' leaves one buffer nearer the
+clock root, held 44,803 cells and failed the port-register skew limit (trial K). Without it release
+1.1 holds 45,010, and release 1.1.1 135 more for hold; the two buses of the design repair (1,597 and
+2,042 buffers) are what limits it, and the three placements by data flow tried against them
+(trials A to C) and a copy of the steering register for each row (trial D) cost more than they
+saved. After these attempts the target stays missed, with its best figure and its limit, in
+``signoff/pending`` (a row of the project's own, which the sign-off command does not judge).
+
+Hold at the top. Release 1.1's sign-off read 11 scan links below 5 ps at the fast corner, down to
+2.7 ps, all between registers under different clock gates (merge slots, the buffer after
+admission, the steering register). The flow's timing read them at 5 ps and more: on the worst,
+10.6 ps, on its own extraction and on an exact one alike, and sign-off's clock reached the
+capturing register 7.6 ps later against the launching one. The cause of that difference was not
+found in the flow's timer; the fix allows for it.
+
+  Fix (release 1.1.1, ``flow/rob_top/eco.tcl``): the ECO stage after detailed routing gives each
+  register input short of hold at either corner one delay cell of the delay that it lacks, from the
+  table of the ingress cells, in front of the pin: scan inputs short of 13 ps (the 5 ps margin and
+  8 ps for the difference above), other inputs short of the 5 ps margin. A cell goes in only where
+  the input's setup slack keeps the 15 ps setup margin beyond the cell's slow delay; otherwise, or
+  for a port short of hold, the stage stops (seen to stop with the setup margin raised to 500 ps,
+  on ``u_merge.out_beat[23]/D`` with 129.9 ps of setup slack). Rounds repeat on each new
+  extraction, at most three, since a round's routing moves clock arrivals a little.
+
+  Counts: round 1 put 134 ``HB1xp67`` on scan links (trial N); after it the flow read ``cm_ready``
+  to ``u_merge.out_beat[23]`` at 4.76 ps and flat timing at 4.87 ps at the fast corner, so round 2
+  gave that input one more. Round 3 found nothing left. 1,308 hold cells, 45,145 placed cells.
+
+  Worst paths after: the top's sign-off reads +5.4 ps of hold at FF, on ``cm_ready`` to
+  ``u_merge.buffer_full[2][1]``, +23.4 ps at SS and +10.8 ps at TT (the report names only the
+  worst end of each corner); setup +25.8 ps (``rst_n`` to ``u_core_ctrl.open``). Flat timing reads hold +5.1 ps at FF.
 
 Trial runs
 ----------
@@ -385,7 +429,8 @@ cells out; "placed cells" are those of ``scripts/cell_growth.py``, which count t
        the stage's slew buffers
      - 134 ``HB1xp67`` on scan links, 45,144 placed cells, flow hold +4.8 ps at FF and setup
        +23.6 ps at SS. ``signoff run --only slack`` of that layout: setup +25.8 ps, hold +5.4 ps.
-       Not run whole, and not in release 1.1.
+       Not in release 1.1; taken into release 1.1.1 with a second round for other inputs (Hold at
+       the top).
 
 Not run or not checked
 ----------------------
@@ -395,7 +440,8 @@ Not run or not checked
 - The slice was not rebuilt, since no cause lay in it; its 4,096 hold buffers (2,370 on its
   arrival inputs, 1,002 on scan links, ``runs/cell_growth.rst``) have the same kinds of cause as
   the top's and were not taken up.
-- The trial runs were not signed off (trial N only by the slack check alone), and trials A to E
+- The trial runs were not signed off whole (trial N only by the slack check alone, before it went
+  into release 1.1.1), and trials A to E
   ran on the flow of the early scripts S1 and S2; their figures compare each with its own
   reference run, not with release 1.1.
 - No crosstalk analysis was run at any level: sign-off has none, and the tool's own estimate

@@ -469,3 +469,5 @@ causes (``runs/area_recovery.rst``): the hold on ``in_*`` turned out not to rest
 input delay alone but on estimates that misplaced the ingress registers against the mean clock
 arrival, on buffers of 17 ps where a delay cell gives 42, and on scan links between clock-tree
 leaves; the top holds 45,010 placed cells with 1,173 hold cells and 87 tie cells.
+Release 1.1.1 adds 135 delay cells for hold in the ECO stage: 45,145 placed cells with 1,308 hold
+cells.

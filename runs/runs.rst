@@ -197,7 +197,7 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0; IR worst 2.05% at 1.25x
      - 410.7 x 282.7 um
      - :doc:`top_signoff`
-   * - area recovery, trials A to M
+   * - area recovery, trials A to N
      - top, copies of the scripts of this work
      - placement to detailed routing, one change each
      - see the record
@@ -229,6 +229,24 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - ``make signoff``, 17 of 17 steps, release bars
      - +24.1 / 0 (sign-off)
      - +2.7
+     - 0
+     - 0; IR worst 2.05% at 1.25x
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`
+   * - top sign-off, eighth (hold ECO)
+     - top 45,145 placed cells, layout of ``b3f3169``
+     - whole sign-off, PASS, ``--record``
+     - +25.8 / 0 (sign-off)
+     - +5.4
+     - 0
+     - 0; IR VDD 1.08%, VSS 1.08%
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`
+   * - release 1.1.1, clean build
+     - both levels from a clean clone of ``298edfe``
+     - ``make signoff``, 17 of 17 steps, release bars
+     - +25.8 / 0 (sign-off)
+     - +5.4
      - 0
      - 0; IR worst 2.05% at 1.25x
      - 410.7 x 282.7 um

@@ -484,3 +484,101 @@ times the peak power; ``make targets`` passed 29 figures.
 
 CI (``.ci/run``) ran on another clean clone of ``86d0117`` at the same time and passed 8 of 8 steps
 in 586 s.
+
+Hold ECO, eighth run
+--------------------
+
+The layout of ``b3f3169`` (release 1.1 with the ECO stage's hold step, ``runs/area_recovery.rst``,
+Hold at the top: 135 ``HB1xp67``, 45,145 placed cells) was run whole with ``--record`` at 11 jobs,
+on the slice of release 1.1. It ended::
+
+    PASS  slack        54 of 54 items passed, 1012 s
+    PASS  ir           2 of 2 items passed, 1081 s
+    PASS  drc          3 of 3 items passed, 1415 s
+    PASS  clocks       24 of 24 items passed, 1719 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+``record`` wrote 15 figures to ``runs/signoff.csv`` (commit ``298edfe``). The four goals that
+``signoff/rob_top.toml`` adds for release 1.1's targets passed: setup 0.025843 ns (at least 0.015),
+hold 0.005405 ns (at least 0.005), cell area 10,011 um2 (at most 10,887), power 139.68 mW (at most
+140.7). The project's own row in ``signoff/pending`` drew no remark from the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh run (release 1.1)
+     - This run
+   * - Setup slack, SS
+     - +24.1 ps
+     - +25.8 ps (``rst_n`` to ``u_core_ctrl.open``)
+   * - Hold slack, FF / SS / TT
+     - +2.7 / +21.6 / +12.7 ps
+     - +5.4 / +23.4 / +10.8 ps (worst at FF and TT: ``cm_ready`` to ``u_merge.buffer_full[2][1]``)
+   * - Placed cells, cell area
+     - 45,010, 10,002.8 um2
+     - 45,145, 10,010.7 um2
+   * - Power of the workload, typical corner
+     - 139.7 mW
+     - 139.7 mW
+   * - IR drop of the top grid, VDD / VSS
+     - 1.08% / 1.08%
+     - 1.08% / 1.08%
+   * - Port-register skew of ``clk``, SS
+     - 33.4 ps
+     - 33.4 ps
+
+On the same build ``make flat-timing`` gave setup +26.3 ps at SS, hold +23.6 ps at SS, +5.1 ps at
+FF and +10.4 ps at TT. A first layout with the scan step alone (134 cells, one round) had given
+flat hold +4.9 ps at FF on ``cm_ready`` to ``u_merge.out_beat[23]``, which the flow read at 4.76
+ps; its sign-off run was stopped once the ECO stage took a second round for such inputs, and is not
+counted.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit ``298edfe``. A clean clone of it beside the lock, with an empty build
+folder and an empty environment (``env -i PATH=... HOME=$(mktemp -d) TMPDIR=/tmp make signoff
+SIGNOFF_JOBS=12 THREADS=8``), passed every step in 3,540 s (59 minutes)::
+
+    PASS slice-gds (96 s)
+    PASS slice-check (5 s)
+    PASS slice-views (39 s)
+    PASS top-gds (265 s)
+    PASS flat-timing (26 s)
+    PASS gatesim (15 s)
+    PASS gatesim-bad (21 s)
+    PASS signoff-slice (726 s)
+    PASS signoff-top (2001 s)
+    PASS targets (127 s)
+    PASS targets-bad (24 s)
+    PASS handoff (59 s)
+    PASS handoff-bad (23 s)
+    PASS clock-skew (29 s)
+    PASS clock-skew-bad (1 s)
+    PASS ir-maps (19 s)
+    PASS ir-maps-bad (63 s)
+    17 passed, 0 failed
+
+The verdict lines of the two sign-off runs, both with ``--release`` and 12 jobs::
+
+    SIGNOFF PASS rob_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, antenna, faults
+
+The ``lock`` check ran at both levels and passed; ``record`` found the top's 17 figures within its
+bounds of ``runs/signoff.csv``, which the eighth run had written; ``goals`` passed 7 of 7 at the top.
+``signoff/pending`` held its one row of the project's own, and the release bars passed with it. The
+final DEFs of the slice and of the top equal, byte for byte, those of the working build that the
+eighth run judged, and the run's figures are the same: setup +25.8 ps and hold +5.4 ps at the top,
++25.0 ps and +11.3 ps in the slice, 10,010.7 um2 of cells, 139.7 mW. Flat timing gave setup
++26.3 ps at SS and hold +23.6 ps (SS), +5.1 ps (FF), +10.4 ps (TT). The gate-level scan flush and
+reset check passed (24 of 24 chains and 24 of 24 outputs at the top, 12 of 12 and 52 of 52 in the
+slice) and caught their 4 faulty copies; the hand-off passed its 19 checks, its timing models
+within -2.2 to +2.2 ps of the timing they were written from, and refused its 8 spoiled copies; the
+clock skew allowed is 25.9 ps later and 52.4 ps earlier; the IR maps give 2.05% at worst at 1.25
+times the peak power (``u_slice0``, VDD), top grid 1.17% / 1.13%; ``make targets`` passed 29
+figures (SLVT share of the top's own cells 7.7%, 3,469 of 45,145).
+
+CI (``.ci/run``) ran on another clean clone of ``298edfe`` at the same time and passed 8 of 8 steps
+in 563 s.

@@ -10,34 +10,38 @@ decide in one cycle whether an arrival commits at once or parks. The block is bu
 
 <img src="doc/images/rob_top.png" alt="routed rob_top with its four slices" width="480">
 
-The picture is the routed top with its four slices, drawn by `make top-picture` from the final
-database and reduced by `make top-picture-doc` (`flow/top.mk`).
+The picture is the routed top of release 1.1.1 with its four slices, drawn by `make top-picture`
+from the final database and reduced by `make top-picture-doc` (`flow/top.mk`).
 
 ## Releases
 
-Release 1.1 is commit `86d0117`; release 1.0 is commit `fd6fbeb`. Release 1.1 changed only the
-top's layout flow, to recover the cells that the layout added to the top and its setup margin
-(`runs/area_recovery.rst`, `doc/release_notes.rst`): RTL, testbench, constraints, the outline and
-channels, the pins' edges and layers, and the slice are those of release 1.0. Either release is
-rebuilt from its commit alone: clone the repository, check out `fd6fbeb` (release 1.0) or `86d0117`
-(release 1.1), and run `make signoff` with an empty `build` folder. `runs/top_signoff.rst` records
-each release's clean build (sections Release 1.0 and Release 1.1).
+Release 1.1.1 is commit `298edfe`; release 1.1 is commit `86d0117` and release 1.0 commit
+`fd6fbeb`. Release 1.1 changed only the top's layout flow, to recover the cells that the layout
+added to the top and its setup margin (`runs/area_recovery.rst`, `doc/release_notes.rst`): RTL,
+testbench, constraints, the outline and channels, the pins' edges and layers, and the slice are
+those of release 1.0. Release 1.1.1 adds one step to the top's ECO stage, a delay cell on each
+register input short of hold, which brings the top's sign-off hold to release 1.1's target. Each
+release is rebuilt from its commit alone: clone the repository, check out `fd6fbeb`, `86d0117` or
+`298edfe`, and run `make signoff` with an empty `build` folder. `runs/top_signoff.rst` records each
+release's clean build (sections Release 1.0, Release 1.1 and Release 1.1.1).
 
 ## Targets and results
 
-Release 1.1 figures come from the whole sign-off runs of the slice and of the top in the clean
-build of commit `86d0117` (`runs/top_signoff.rst`, section Release 1.1), from the project's own
+Release 1.1.1 figures come from the whole sign-off runs of the slice and of the top in the clean
+build of commit `298edfe` (`runs/top_signoff.rst`, section Release 1.1.1), from the project's own
 scripts on the same build, and from the testbench; release 1.0 figures from the same runs on the
-clean build of `fd6fbeb`. "Sign-off" means the installed `signoff` command, run with its release
-bars. Both levels give SIGNOFF PASS in both releases, and `signoff/pending` is empty.
+clean build of `fd6fbeb`. Release 1.1's figures (`86d0117`) are in `doc/release_notes.rst`.
+"Sign-off" means the installed `signoff` command, run with its release bars. Both levels give
+SIGNOFF PASS in every release. `signoff/pending` holds one row of the project's own, the missed
+target of placed cells, which the sign-off command does not judge.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Source |
+| Target | Limit | Release 1.0 | Release 1.1.1 | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 853 ps, slack >= 0 (1.1: top +15 ps, flat +10 ps) | slice +25.0 ps; top +10.9 ps; flat +5.1 ps | slice +25.0 ps; top +24.1 ps; flat +24.9 ps | sign-off of each level; `make flat-timing` |
-| Hold at SS and FF, 8 ps | slack >= 0 (1.1: at least +5 ps at the top and in flat timing) | slice +11.3 ps; top +5.2 ps; flat +25.1 ps (SS), +5.2 ps (FF) | slice +11.3 ps; top +2.7 ps (target +5 ps missed); flat +22.1 ps (SS), +5.0 ps (FF) | sign-off; `make flat-timing` |
-| Cells, top's own, placed | 1.1: at most 45,000 | 53,842 | 45,010 (missed by 10) | `make cell-growth` |
-| Hold buffers of the top | 1.1: at most 2,000 | 5,478 | 1,173 | `make cell-growth` |
-| Cell area of the top's own cells | 1.1: no rise | 10,887.2 um2 | 10,002.8 um2 | sign-off `cell_area_um2` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 853 ps, slack >= 0 (1.1: top +15 ps, flat +10 ps) | slice +25.0 ps; top +10.9 ps; flat +5.1 ps | slice +25.0 ps; top +25.8 ps; flat +26.3 ps | sign-off of each level; `make flat-timing` |
+| Hold at SS and FF, 8 ps | slack >= 0 (1.1: at least +5 ps at the top and in flat timing) | slice +11.3 ps; top +5.2 ps; flat +25.1 ps (SS), +5.2 ps (FF) | slice +11.3 ps; top +5.4 ps (FF); flat +23.6 ps (SS), +5.1 ps (FF) | sign-off; `make flat-timing` |
+| Cells, top's own, placed | 1.1: at most 45,000 | 53,842 | 45,145 (missed by 145; `signoff/pending`) | `make cell-growth` |
+| Hold buffers of the top | 1.1: at most 2,000 | 5,478 | 1,308 | `make cell-growth` |
+| Cell area of the top's own cells | 1.1: no rise | 10,887.2 um2 | 10,010.7 um2 | sign-off `cell_area_um2` |
 | Power of the peak workload, typical corner | 1.1: no rise | slice 24.1 mW, block 140.7 mW | slice 24.1 mW, block 139.7 mW | sign-off |
 | Header rate | >= 99.5% of one every two cycles | 100% | 100% | bench run `workload` |
 | Beat rate | >= 99.5% of one a cycle | 100% | 100% | bench run `line_rate` |
@@ -58,7 +62,7 @@ bars. Both levels give SIGNOFF PASS in both releases, and `signoff/pending` is e
 | Scan flush and reset check of the routed netlists | every chain, no unknown control output | 24 of 24 chains, 24 of 24 outputs (top); 12 of 12, 52 of 52 (slice) | 24 of 24 chains, 24 of 24 outputs (top); 12 of 12, 52 of 52 (slice) | `make gatesim` |
 | Hand-off views | each view checked | 19 of 19 checks; 8 of 8 spoiled copies refused | 19 of 19 checks; 8 of 8 spoiled copies refused | `make handoff`, `make handoff-bad` |
 
-Static IR drop of release 1.1 at 1.25 times the power of the peak workload, by rail and instance,
+Static IR drop of release 1.1.1 at 1.25 times the power of the peak workload, by rail and instance,
 from the IR results of the same two sign-off runs (`make ir-maps`, maps in `doc/images/ir_vdd.png`
 and `ir_vss.png`):
 
@@ -77,27 +81,24 @@ both levels signed off with the release bars (SIGNOFF PASS in a whole run of eve
 timing of the block met at every corner, the gate-level scan flush and reset check, the own target
 figures (`make targets`), the hand-off views with their checks, the IR maps, the allowed clock skew,
 the integration notes (`doc/integration.rst`) and the release notes (`doc/release_notes.rst`).
-Release 1.1 met its targets for hold buffers, setup slack at the top and in flat timing, hold in
-flat timing, cell area and power, and kept every figure of release 1.0 that it was to keep; it
-missed two (below). The findings on the landed design, L1 to L9, are answered in
+Release 1.1.1 meets release 1.1's targets for hold buffers, setup and hold slack at the top and in
+flat timing, cell area and power, and keeps every figure of release 1.0 that it was to keep; it
+misses the target of placed cells (below). The findings on the landed design, L1 to L10, are answered in
 `doc/design_review.rst`.
 
 Open and known weaknesses:
 
-- The top's sign-off reads +2.7 ps of hold at the fast corner against the release 1.1 target of
-  +5 ps (release 1.0: +5.2 ps); flat timing reads +5.0 ps. The 11 ends under 5 ps are scan links
-  between merge, buffer and steering registers under different clock gates, which the flow's own
-  timing read at 5 ps and more: on the worst, sign-off's clock came 7.6 ps later at the capturing
-  register against the launching one than the flow's, on the flow's extraction and on an exact one
-  alike. A trial ECO that gave every scan link short of 13 ps in the flow one `HB1xp67` (134 cells,
-  45,144 placed cells) read +5.4 ps of hold and +25.8 ps of setup in a sign-off run of the slack
-  check alone; it was not run whole and is not in release 1.1 (`runs/area_recovery.rst`, trial N).
-- The top's own logic holds 45,010 placed cells against the release 1.1 target of 45,000, a miss of
-  10 cells. The steering register's arrival buses to both rows of slices (1,597 repair buffers) and
-  the east slices' commit buses into the merge (2,042) still take the most repair; three placements
-  by data flow and a copy of the steering register for each row were tried and not kept, and
-  moving the ingress registers earlier on the clock tree, which reached 44,803, broke the
+- The top's own logic holds 45,145 placed cells against the release 1.1 target of 45,000, a miss
+  of 145 cells (`signoff/pending`): release 1.1 held 45,010, and release 1.1.1 adds 135 delay cells
+  for hold. The steering register's arrival buses to both rows of slices (1,597 repair buffers)
+  and the east slices' commit buses into the merge (2,042) still take the most repair; three
+  placements by data flow and a copy of the steering register for each row were tried and not
+  kept, and moving the ingress registers earlier on the clock tree, which reached 44,803, broke the
   port-register skew limit (`runs/area_recovery.rst`, trials A to D and K).
+- The top's hold at the fast corner, +5.4 ps at sign-off, rests on delay cells that allow for up to
+  7.6 ps by which sign-off read the capturing clock of scan links under different clock gates later
+  than the flow's own timing did; the cause of that difference was not found
+  (`runs/area_recovery.rst`, Hold at the top).
 - Sign-off has no crosstalk analysis, and the place-and-route tool's own crosstalk cures are off;
   the tool's estimate had listed some 2,750 slice pins over its 113 ps aim in release 1.0.
 - Pass-through wires cross the slice's compare logic; their buffers and repeaters are kept out of
@@ -120,9 +121,9 @@ The test command, which CI runs, is:
 It runs the model's unit tests, the sign-off command's lock, design, bench, mutant and coverage
 checks, the slice through synthesis and placement with the floorplan check and equivalence, and
 the early sign-off checks of both levels, in two lanes side by side; it closes with
-`N passed, N failed of N steps`. On a clean clone of commit `86d0117` with 15 cores, in an empty
-environment and beside a `make signoff` of the same commit, `.ci/run` passed 8 of 8 steps in 586 s
-(the top's function checks 417 s, the slice's early check 376 s).
+`N passed, N failed of N steps`. On a clean clone of commit `298edfe` with 15 cores, in an empty
+environment and beside a `make signoff` of the same commit, `.ci/run` passed 8 of 8 steps in 563 s
+(the top's function checks 392 s, the slice's early check 363 s).
 
 `make signoff` builds every level from a clean checkout to GDS, runs flat timing at every corner,
 the gate-level scan flush and reset check with their faulty copies (`make gatesim`,
@@ -130,10 +131,10 @@ the gate-level scan flush and reset check with their faulty copies (`make gatesi
 the own target figures (`make targets`, `make targets-bad`), the hand-off views into
 `build/handoff` (`make handoff`, `make handoff-bad`), the allowed clock skew (`make clock-skew`,
 `make clock-skew-bad`) and the IR maps (`make ir-maps`, `make ir-maps-bad`), each step with its
-verdict and time. On a clean clone of `86d0117`, with an empty build folder and an empty
-environment, it passed 17 of 17 steps in 58 minutes with `SIGNOFF_JOBS=12 THREADS=8`, both sign-off
-runs with SIGNOFF PASS under the release bars (`runs/top_signoff.rst`, section Release 1.1); release
-1.0's took 96 minutes with the defaults.
+verdict and time. On a clean clone of `298edfe`, with an empty build folder and an empty
+environment, it passed 17 of 17 steps in 59 minutes with `SIGNOFF_JOBS=12 THREADS=8`, both sign-off
+runs with SIGNOFF PASS under the release bars (`runs/top_signoff.rst`, section Release 1.1.1);
+release 1.0's took 96 minutes with the defaults.
 Other targets: `make bench` (the testbench in Verilator; `tools/sim.mk` adds the same runs in the
 four-state simulator),
 `make model` (the protocol models; installs rumur), `make synth-slice synth-top`, `make slice-gds`,
