@@ -306,8 +306,11 @@ clock root, held 44,803 cells and failed the port-register skew limit (trial K).
 1.1 holds 45,010, and release 1.1.1 135 more for hold; the two buses of the design repair (1,597 and
 2,042 buffers) are what limits it, and the three placements by data flow tried against them
 (trials A to C) and a copy of the steering register for each row (trial D) cost more than they
-saved. After these attempts the target stays missed, with its best figure and its limit, in
-``signoff/pending`` (a row of the project's own, which the sign-off command does not judge).
+saved. A buffer tree for ``scan_en`` by location did not hold against the placer's own repair
+(trials O and P). Trial O also shows how far the count moves with the placement's starting point
+alone: 286 cells, twice the miss, for a change that left no trace in the final netlist. After these
+attempts the target stays missed, with its best figure and its limit, in ``signoff/pending`` (a row
+of the project's own, which the sign-off command does not judge).
 
 Hold at the top. Release 1.1's sign-off read 11 scan links below 5 ps at the fast corner, down to
 2.7 ps, all between registers under different clock gates (merge slots, the buffer after
@@ -337,8 +340,9 @@ Trial runs
 ----------
 
 Each trial changed one thing against the scripts named, and ran from the stage that the change
-touched on copies of the build folder, to global routing or to detailed routing, with 3 to 5
-threads. None was signed off or extracted beyond the flow's own steps.
+touched on copies of the build folder, to global routing or to detailed routing, with 3 to 14
+threads. None was signed off whole: trial N ran the slack check alone before it went into release
+1.1.1, and a whole sign-off of trial O was stopped once its tree was found gone.
 
 The trials ran as this work went on, so each names the scripts that it changed: S1 is release 1.0
 with the crosstalk cures off, tie cells of 16 pins whose nets were not kept, scan links by leaf and
@@ -431,6 +435,24 @@ cells out; "placed cells" are those of ``scripts/cell_growth.py``, which count t
        +23.6 ps at SS. ``signoff run --only slack`` of that layout: setup +25.8 ps, hold +5.4 ps.
        Not in release 1.1; taken into release 1.1.1 with a second round for other inputs (Hold at
        the top).
+   * - O
+     - ``298edfe`` with a buffer tree for ``scan_en`` built by location after the scan chains are
+       stitched and before the timing-driven placement: SE pins split in two across the longer
+       side of their box until no group holds more than 32, a ``BUFx4f`` at each group's centre,
+       and the same again, 16 to a ``BUFx8``, over the buffers (648 buffers in three levels). The
+       release's final database has ``scan_en`` through up to 20 levels of some 960 buffers and
+       inverters with fanouts of 1 to 64, built by the repair inside the timing-driven placement.
+     - None of the 648 buffers survived the timing-driven placement, whose repair took them out
+       and built its own tree again (up to 20 levels on the final database). 44,859 placed cells
+       (scan class 981, hold cells 1,168), flow setup +34.5 ps at SS, flat timing setup +26.4 ps
+       and hold +6.4 ps at FF. The cells saved do not come from the tree, which is gone, but from
+       the placement's changed starting point; not taken, since it fixes no cause.
+   * - P
+     - As O, with the tree's buffers and nets kept untouched through the timing-driven placement
+       and freed after it
+     - 615 of the 648 buffers reached the final database, but the flow's counts rose: 45,533 cells
+       without tie cells at the final stage against 45,058 in the release, and the clock-tree stage
+       ended its setup repair at -18.3 ps at SS. Dropped.
 
 Not run or not checked
 ----------------------

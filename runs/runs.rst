@@ -197,7 +197,7 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0; IR worst 2.05% at 1.25x
      - 410.7 x 282.7 um
      - :doc:`top_signoff`
-   * - area recovery, trials A to N
+   * - area recovery, trials A to P
      - top, copies of the scripts of this work
      - placement to detailed routing, one change each
      - see the record

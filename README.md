@@ -92,9 +92,11 @@ Open and known weaknesses:
   of 145 cells (`signoff/pending`): release 1.1 held 45,010, and release 1.1.1 adds 135 delay cells
   for hold. The steering register's arrival buses to both rows of slices (1,597 repair buffers)
   and the east slices' commit buses into the merge (2,042) still take the most repair; three
-  placements by data flow and a copy of the steering register for each row were tried and not
-  kept, and moving the ingress registers earlier on the clock tree, which reached 44,803, broke the
-  port-register skew limit (`runs/area_recovery.rst`, trials A to D and K).
+  placements by data flow, a copy of the steering register for each row and a buffer tree for
+  `scan_en` by location were tried and not kept, and moving the ingress registers earlier on the
+  clock tree, which reached 44,803, broke the port-register skew limit (`runs/area_recovery.rst`,
+  trials A to D, K, O and P). The count moves by some 300 cells with the placement's starting point
+  alone (trial O), more than the miss.
 - The top's hold at the fast corner, +5.4 ps at sign-off, rests on delay cells that allow for up to
   7.6 ps by which sign-off read the capturing clock of scan links under different clock gates later
   than the flow's own timing did; the cause of that difference was not found
