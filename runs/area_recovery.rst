@@ -317,7 +317,10 @@ Hold at the top. Release 1.1's sign-off read 11 scan links below 5 ps at the fas
 admission, the steering register). The flow's timing read them at 5 ps and more: on the worst,
 10.6 ps, on its own extraction and on an exact one alike, and sign-off's clock reached the
 capturing register 7.6 ps later against the launching one. The cause of that difference was not
-found in the flow's timer; the fix allows for it.
+found in the flow's timer; the fix allows for it. A session with the fast corner alone loaded (on
+release 1.1's routed database, its own extraction) read the same 134 scan links under 13 ps, with the
+same slacks, as the two-corner session, and 10.65 ps on the worst, so mixing corners in one session
+is not the cause.
 
   Fix (release 1.1.1, ``flow/rob_top/eco.tcl``): the ECO stage after detailed routing gives each
   register input short of hold at either corner one delay cell of the delay that it lacks, from the
