@@ -1,12 +1,22 @@
+# the folder of the flow's scripts, for the helpers that run in a process of their own
+set ::flow_dir [file normalize [file dirname [info script]]]
+
+# every LEF read, in order, so that a second process can read the same library
+set ::lef_files {}
+proc read_physical {lef} {
+  read_lef $lef
+  lappend ::lef_files [file normalize $lef]
+}
+
 # one scene for each corner given (SS, FF or TT), named by its role where there are several
 proc read_kit {corners macros} {
   set platform $::env(PLATFORM_DIR)
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_physical $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    read_physical $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   foreach macro $macros {
-    read_lef $platform/lef/$macro.lef
+    read_physical $platform/lef/$macro.lef
   }
 
   set roles {SS slow FF fast TT typical}
@@ -210,4 +220,169 @@ proc buffer_input_gates {buffer_cell} {
     }
   }
   puts "port buffers: $count inputs meet gates"
+}
+
+# Parasitics for the timer, extracted as sign-off extracts them: by OpenROAD's extractor, in a
+# process of its own on the design written as DEF, with the kit's via resistances on the cut layers
+# (flow/extract.tcl). The place-and-route tool's own extraction splits long wires finely, where
+# OpenROAD's puts a long segment's coupling capacitance at one of its ends: on release 1.1.1's
+# top, the clock net into clkbuf_2_0_0__27348_ took 13.0 ps on the tool's extraction and 19.4 ps on
+# sign-off's, which made the capturing clock of a scan link 7.2 ps later there (runs/extraction.rst).
+# With this extraction the flow's timer read that link at 5.92 ps of hold, sign-off at 6.01 ps.
+proc extract_for_timing {spef} {
+  set def [file rootname $spef]_extract.def
+  set log [file rootname $spef]_extract.log
+  write_def $def
+  if {[catch {exec env EXTRACT_LEFS=$::lef_files EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+      PLATFORM_DIR=$::env(PLATFORM_DIR) openroad -no_splash -threads 1 -exit $::flow_dir/extract.tcl \
+      > $log 2>@1} message]} {
+    error "extraction: $message (log $log)"
+  }
+  if {![file exists $spef]} {
+    error "extraction: no $spef written (log $log)"
+  }
+  file delete $def
+}
+
+# Inputs whose hold is repaired once on the routed extraction (each level names them in
+# held_input_patterns): the nets from such an input to its registers are held untouched from the
+# clock tree on, and freed after detailed routing. The walk goes on through buffers; with
+# held_input_branches 0 only through a buffer that is its net's only load, with 1 through every
+# buffer, but never into a net that reaches an output (a pass-through, whose slew the repairs keep).
+proc held_input_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $::held_input_patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set waiting [list [$bterm getNet]]
+    while {[llength $waiting]} {
+      set net [lindex $waiting 0]
+      set waiting [lrange $waiting 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set reaches_output 0
+      foreach other [$net getBTerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+          set reaches_output 1
+        }
+      }
+      if {$reaches_output} {
+        continue
+      }
+      lappend nets $net
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+      if {!$::held_input_branches && [llength $loads] != 1} {
+        continue
+      }
+      foreach load $loads {
+        set load_inst [$load getInst]
+        if {[regexp {^BUF} [[$load_inst getMaster] getName]]} {
+          lappend waiting [[$load_inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc hold_inputs_until_extraction {} {
+  set nets [held_input_nets]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  puts "held inputs: [llength $nets] nets held until the routed extraction"
+}
+
+proc free_held_inputs {} {
+  set nets [held_input_nets]
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  puts "held inputs: [llength $nets] nets freed"
+}
+
+# Delay cells for hold, with the delay that each gives at the fast and the slow corner (ps): the
+# smaller of rise and fall in the kit's RVT Liberty at an input slew of 10 ps and a load of 0.72 fF,
+# about a register's data pin and a short wire behind the port buffer. Read at 1.44 fF, HB3xp67 gave
+# 33.3 ps where a routed ingress path of the top at 0.67 fF had 31.5, and flat timing then found
+# that path at 4.0 ps of hold slack at the fast corner, under the 5 ps margin.
+set hold_delay_cells {
+  HB1xp67_ASAP7_75t_R 14.8 28.3
+  HB2xp67_ASAP7_75t_R 21.7 42.2
+  HB3xp67_ASAP7_75t_R 29.4 57.8
+  HB4xp67_ASAP7_75t_R 37.8 74.8
+}
+
+# For each register input that a held input reaches and that misses the hold margin at either
+# corner on the extraction: delay cells that give what it lacks at both corners, the smallest that
+# covers what is left, or the largest and then again. Returns pin and cell-list pairs.
+proc held_input_choices {margin} {
+  set pins {}
+  foreach net [held_input_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set lacks {}
+  foreach scene {fast slow} {
+    foreach path [find_timing_paths -to $pins -path_delay min -scene $scene -endpoint_path_count 1 \
+        -group_path_count [expr {2 * [llength $pins]}]] {
+      dict set lacks [get_full_name [get_property $path endpoint]] $scene \
+        [expr {$margin - [get_property $path slack]}]
+    }
+  }
+  set choices {}
+  dict for {pin by_scene} $lacks {
+    set fast 0
+    set slow 0
+    dict with by_scene {}
+    if {$fast <= 0 && $slow <= 0} {
+      continue
+    }
+    set chosen {}
+    while {$fast > 0 || $slow > 0} {
+      foreach {cell fast_delay slow_delay} $::hold_delay_cells {
+        if {$fast_delay >= $fast && $slow_delay >= $slow} {
+          break
+        }
+      }
+      lappend chosen $cell
+      set fast [expr {$fast - $fast_delay}]
+      set slow [expr {$slow - $slow_delay}]
+    }
+    lappend choices $pin $chosen
+  }
+  return $choices
+}
+
+# One delay cell chain in front of each register input of held_input_choices, placed 1 um west of
+# the pin; returns the count of inputs that got one. The caller legalises and routes.
+proc insert_held_input_cells {choices} {
+  set counts {}
+  foreach {pin cells} $choices {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "held inputs: no pin $pin"
+    }
+    set box [$iterm getBBox]
+    foreach cell $cells {
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
+        -location [list [expr {[microns [$box xMin]] - 1.0}] [microns [$box yCenter]]] -buffer_name hold -net_name hold_net
+      dict incr counts $cell
+    }
+  }
+  puts "held inputs: [llength [dict keys [dict create {*}$choices]]] register inputs got delay cells: $counts"
 }

@@ -41,8 +41,7 @@ if {$stage ne "placed"} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The timer sees the extraction only once its SPEF is read back.
 if {$stage eq "routed"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $view_dir/rob_slice_$corner.spef
+  extract_for_timing $view_dir/rob_slice_$corner.spef
   read_spef $view_dir/rob_slice_$corner.spef
 } else {
   estimate_parasitics -placement -spef_file $view_dir/rob_slice_$corner.spef

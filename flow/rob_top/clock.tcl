@@ -160,7 +160,8 @@ foreach corner {slow fast} {
 }
 
 # scan chains in the order of the tree's leaves, and estimates for the links as they now run
-source [file join [file dirname [info script]] scan_leaves.tcl]
+set leaf_chains $scan_chains
+source [file join [file dirname [info script]] .. scan_leaves.tcl]
 estimate_parasitics -placement
 
 # reg_clk delayed to the mean arrival of clk
@@ -204,7 +205,7 @@ read_constraints_after_tree {estimate_parasitics -placement}
 unset_dont_use [get_lib_cells $hold_cells]
 
 # hold on the ingress inputs waits for the routed extraction
-hold_ingress_nets
+hold_inputs_until_extraction
 
 # setup and hold at both corners, in one call
 # Repaired apart, the setup changes that cost hold slack were undone, and the arrival buses of the

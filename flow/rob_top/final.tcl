@@ -29,8 +29,7 @@ write_verilog -remove_cells $physical_cells $::env(RESULTS_DIR)/final_flat.v
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set spef $::env(RESULTS_DIR)/final.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
+extract_for_timing $spef
 read_constraints_after_tree [list read_spef $spef]
 report_clock_tree final
 report_stage final

@@ -21,8 +21,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 # placement estimate on which reg_clk was delayed, and 15 ps earlier than the global routes
 # foretell. Whole buffers of the delay chain go in or out at the port to the nearest match.
 set spef $::env(RESULTS_DIR)/5_route.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
+extract_for_timing $spef
 read_constraints_after_tree [list read_spef $spef]
 set block [ord::get_db_block]
 set root_port [$block findBTerm reg_clk]
@@ -34,25 +33,12 @@ if {![regexp {\(reg_clk \^\) r ([-\d.]+):([-\d.]+)} $arrival -> early late] || !
 set step [expr {($early + $late) / 2 / [llength $chain]}]
 set count [expr {round(([mean_clock_arrival clk slow] - [mean_clock_arrival reg_clk slow]) / $step)}]
 
-# Hold of the ingress inputs, held back until now (hold_ingress_nets): one delay cell in front of each
-# register input that lacks hold, of the delay that it lacks.
-free_ingress_nets
-set ingress_choices [ingress_hold_choices $ingress_hold_margin]
+# Hold of the ingress inputs, held back until now (hold_inputs_until_extraction): delay cells in
+# front of each register input that lacks hold, of the delay that it lacks.
+free_held_inputs
+set held_choices [held_input_choices $ingress_hold_margin]
 global_route -start_incremental
-set ingress_counts {}
-foreach {pin cells} $ingress_choices {
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    error "route: no pin $pin"
-  }
-  set box [$iterm getBBox]
-  foreach cell $cells {
-    insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
-      -location [list [expr {[microns [$box xMin]] - 1.0}] [microns [$box yCenter]]] -buffer_name hold -net_name hold_net
-    dict incr ingress_counts $cell
-  }
-}
-puts "ingress: [llength [dict keys [dict create {*}$ingress_choices]]] register inputs got a delay cell: $ingress_counts"
+insert_held_input_cells $held_choices
 for {set buffer 0} {$buffer < abs($count)} {incr buffer} {
   if {$count > 0} {
     set root_box [$root_port getBBox]
@@ -71,8 +57,7 @@ for {set buffer 0} {$buffer < abs($count)} {incr buffer} {
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
+extract_for_timing $spef
 read_constraints_after_tree [list read_spef $spef]
 set gaps {}
 foreach corner {slow fast} {

@@ -12,7 +12,7 @@ if {[info exists ::env(CORNERS)]} {
   set corners [lmap role $::env(CORNERS) {dict get {slow SS fast FF typical TT} $role}]
 }
 read_kit $corners $window_master
-read_lef $::env(SLICE_VIEWS)/$slice_master_name.lef
+read_physical $::env(SLICE_VIEWS)/$slice_master_name.lef
 foreach corner $corners {
   set role [dict get {SS slow FF fast TT typical} $corner]
   set scene [expr {[llength $corners] > 1 ? [list -corner $role] : {}}]
@@ -111,8 +111,9 @@ set ingress_hold_margin [expr {$hold_margin + 2}]
 set route_slew_margin 10
 
 # Flat timing of the routed block read a path 16 ps worse than the flow did against the slices'
-# views, so setup is repaired with a margin.
+# views, so setup is repaired with a margin, and the ECO's delay cells keep it.
 set setup_margin 15
+set eco_setup_margin $setup_margin
 
 # fill, in every threshold flavour, since a gap takes the implant of the cells beside it
 set fill_cells {}
@@ -125,101 +126,10 @@ foreach vt {R L SL} {
 # that mean against the ingress registers: in the layout of release 1.0 the clock-tree stage read the
 # ingress registers 15 ps after the mean at the fast corner and the routed extraction 12 ps before
 # it, so that each bit kept about 27 ps of hold buffers more than it needed. These nets are held
-# untouched until the routed extraction, where their hold is repaired once.
-proc ingress_hold_nets {} {
-  set nets {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![string match in_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set net [$bterm getNet]
-    while {$net ne "NULL"} {
-      lappend nets $net
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-      set next "NULL"
-      if {[llength $loads] == 1} {
-        set load_inst [[lindex $loads 0] getInst]
-        if {[regexp {^BUF} [[$load_inst getMaster] getName]]} {
-          set next [[$load_inst findITerm Y] getNet]
-        }
-      }
-      set net $next
-    }
-  }
-  return $nets
-}
-
-proc hold_ingress_nets {} {
-  set nets [ingress_hold_nets]
-  foreach net $nets {
-    $net setDoNotTouch 1
-  }
-  puts "ingress: [llength $nets] nets held until the routed extraction"
-}
-
-proc free_ingress_nets {} {
-  set nets [ingress_hold_nets]
-  foreach net $nets {
-    $net setDoNotTouch 0
-  }
-  puts "ingress: [llength $nets] nets freed"
-}
-
-# Delay cells for the ingress inputs' hold, with the delay that each gives at the fast and the slow
-# corner (ps): the smaller of rise and fall in the kit's RVT Liberty at an input slew of 10 ps and a
-# load of 0.72 fF, about a register's data pin and a short wire behind the port buffer. Read at
-# 1.44 fF, HB3xp67 gave 33.3 ps where a routed ingress path at 0.67 fF had 31.5, and flat timing
-# then found that path at 4.0 ps of hold slack at the fast corner, under the 5 ps margin.
-set ingress_hold_cells {
-  HB1xp67_ASAP7_75t_R 14.8 28.3
-  HB2xp67_ASAP7_75t_R 21.7 42.2
-  HB3xp67_ASAP7_75t_R 29.4 57.8
-  HB4xp67_ASAP7_75t_R 37.8 74.8
-}
-
-# For each register input that an ingress input reaches and that misses the hold margin at either
-# corner on the extraction: delay cells that give what it lacks at both corners, the smallest that
-# covers what is left, or the largest and then again. Returns pin and cell-list pairs.
-proc ingress_hold_choices {margin} {
-  set pins {}
-  foreach net [ingress_hold_nets] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  set lacks {}
-  foreach scene {fast slow} {
-    foreach path [find_timing_paths -to $pins -path_delay min -scene $scene -endpoint_path_count 1 \
-        -group_path_count [expr {2 * [llength $pins]}]] {
-      dict set lacks [get_full_name [get_property $path endpoint]] $scene \
-        [expr {$margin - [get_property $path slack]}]
-    }
-  }
-  set choices {}
-  dict for {pin by_scene} $lacks {
-    set fast 0
-    set slow 0
-    dict with by_scene {}
-    if {$fast <= 0 && $slow <= 0} {
-      continue
-    }
-    set chosen {}
-    while {$fast > 0 || $slow > 0} {
-      foreach {cell fast_delay slow_delay} $::ingress_hold_cells {
-        if {$fast_delay >= $fast && $slow_delay >= $slow} {
-          break
-        }
-      }
-      lappend chosen $cell
-      set fast [expr {$fast - $fast_delay}]
-      set slow [expr {$slow - $slow_delay}]
-    }
-    lappend choices $pin $chosen
-  }
-  return $choices
-}
+# untouched until the routed extraction, where their hold is repaired once (held_input_nets and the
+# procedures after it in flow/lib.tcl). The walk follows buffers that are their net's only load.
+set held_input_patterns {in_*}
+set held_input_branches 0
 
 # commands of the place-and-route tool that are not OpenROAD's
 if {[info exists ::env(PNR_HOOKS)]} {

@@ -1,9 +1,10 @@
-# The scan chains again, once the clock tree stands, in the order of its leaves.
-# The first stitching (scan.tcl) follows the placement before any tree exists. A link between flops
+# The scan chains again, once the clock tree stands, in the order of its leaves; leaf_chains gives
+# each clock's chains by number, whose ports are scan_in[N] and scan_out[N].
+# The first stitching follows the placement before any tree exists. A link between flops
 # of two leaf nets meets their skew and the derates of the branches that they do not share, and in
 # the layout of release 1.0 the 3,611 such links held all but 6 of the 1,480 hold buffers on scan
 # links, against none on 15,786 links within a leaf. Here the flops of each leaf net follow each
-# other, leaves in the serpentine of square tiles that scan.tcl uses, by the middle of their flops.
+# other, leaves in a serpentine of square tiles of scan_tile um, by the middle of their flops.
 # A trial that put the later leaf of a tile first saved 124 hold buffers, but its longer links
 # loaded the flops' outputs and the clock-tree stage's setup repair fell 41 ps short.
 # Chains keep their clocks, ports, count and equal shares; only SI pins and the pins where chains
@@ -11,7 +12,7 @@
 set block [ord::get_db_block]
 
 # Every flop with a scan input is on a chain: the repairs since the first stitching may have sized
-# a scan flop to a master outside the list that scan.tcl swaps in (SDFHx4 at 16 flops).
+# a scan flop to a master outside the list that the scan swap uses (SDFHx4 at 16 flops in the top).
 proc is_scan_flop {inst} {
   set master [$inst getMaster]
   return [expr {[$master isSequential] && [$master findMTerm SI] ne "NULL"}]
@@ -118,7 +119,7 @@ foreach inst [$block getInsts] {
   }
   set clock_pin [$inst findITerm CLK]
   set clock [leaf_clock_port $clock_pin]
-  if {![dict exists $scan_chains $clock]} {
+  if {![dict exists $leaf_chains $clock]} {
     error "scan leaves: flop [$inst getName] hangs on '$clock', which has no chains"
   }
   set box [$inst getBBox]
@@ -128,7 +129,7 @@ foreach inst [$block getInsts] {
 # heads and tails of every chain, before any pin moves
 set heads {}
 set tails {}
-dict for {clock chains} $scan_chains {
+dict for {clock chains} $leaf_chains {
   foreach chain $chains {
     dict set heads $chain [chain_head "scan_in\[$chain\]"]
     dict set tails $chain [chain_tail "scan_out\[$chain\]"]
@@ -140,7 +141,7 @@ set tile [dbu $scan_tile]
 set links_across 0
 set orphans {}
 set chained 0
-dict for {clock chains} $scan_chains {
+dict for {clock chains} $leaf_chains {
   # middle of each leaf's flops
   set members [dict create]
   foreach flop [dict get $by_clock $clock] {
