@@ -75,19 +75,37 @@ proc slew_loads {} {
 # fast corner. Scan inputs get no allowance beyond the margin: the 7.6 ps by which release 1.1.1's
 # sign-off read cross-gate scan links worse than the flow came from the extraction, which the flow
 # now shares with sign-off (runs/extraction.rst).
+# Paths from input ports are held to the margin plus the shift of the input delays' reference
+# register (input_reference_shifts in flow/lib.tcl). Every end is held 0.1 ps past the margin besides:
+# on the same extraction, the flow's timer and sign-off's still differ by that much where the clock
+# port's driver is modelled (u_queue.input_data[349] in the first layout of release 1.2's slice, 0.06
+# ps beyond the reference shift).
 # A cell goes in only where the input's setup slack keeps eco_setup_margin beyond the cell's slow
 # delay; an input short of that, or a port short of hold, stops the stage. Returns pin and cell
 # pairs.
+set hold_tolerance 0.1
 proc hold_choices {} {
+  set shifts [input_reference_shifts clk]
   set lacks {}
   foreach scene {fast slow} {
-    foreach path [find_timing_paths -path_delay min -scene $scene -endpoint_path_count 1 \
-        -group_path_count 10000 -slack_max $::hold_margin] {
+    set shift [dict get $shifts $scene]
+    foreach path [find_timing_paths -path_delay min -scene $scene -endpoint_path_count 3 \
+        -group_path_count 10000 -slack_max [expr {$::hold_margin + $::hold_tolerance + $shift}]] {
       set endpoint [get_full_name [get_property $path endpoint]]
+      set margin [expr {$::hold_margin + $::hold_tolerance}]
+      if {[[get_property $path startpoint] is_top_level_port]} {
+        set margin [expr {$margin + $shift}]
+      }
+      set lack [expr {$margin - [get_property $path slack]}]
+      if {$lack <= 0} {
+        continue
+      }
       if {![llength [get_pins -quiet $endpoint]]} {
         error "eco: port $endpoint has [get_property $path slack] ps of hold at the $scene corner"
       }
-      dict set lacks $endpoint $scene [expr {$::hold_margin - [get_property $path slack]}]
+      if {![dict exists $lacks $endpoint $scene] || [dict get $lacks $endpoint $scene] < $lack} {
+        dict set lacks $endpoint $scene $lack
+      }
     }
   }
   set choices {}
@@ -116,8 +134,8 @@ proc hold_choices {} {
     puts [format "eco: %s lacks %.1f ps (fast) and %.1f ps (slow) of hold, setup slack %.1f ps: %s" \
       $pin $fast $slow $setup $cell]
   }
-  puts "eco: [expr {[llength $choices] / 2}] register inputs short of $::hold_margin ps of hold,\
-    $scan_count of them scan inputs"
+  puts "eco: [expr {[llength $choices] / 2}] register inputs short of [expr {$::hold_margin + $::hold_tolerance}] ps of\
+    hold, $scan_count of them scan inputs"
   return $choices
 }
 

@@ -197,6 +197,9 @@ proc report_clock_tree {stage} {
   close $report
 }
 
+# Register data pins count as gates: with no hold buffer left in front of it, a register on an
+# input's net broke sign-off's rule (u_queue.input_data[157] on arr_data[157] in the slice). On the
+# held inputs a register gets its delay cell on the extraction instead (held_input_choices).
 proc buffer_input_gates {buffer_cell} {
   set count 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -205,10 +208,19 @@ proc buffer_input_gates {buffer_cell} {
         || [llength [get_clocks -quiet [$bterm getName]]] > 0} {
       continue
     }
+    set held 0
+    if {[info exists ::held_input_patterns]} {
+      foreach pattern $::held_input_patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          set held 1
+        }
+      }
+    }
     set gates {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$master isCore] || [regexp {^(BUF|INV|HB)} [$master getName]] || [$master findMTerm CLK] ne "NULL"} {
+      if {![$master isCore] || [regexp {^(BUF|INV|HB)} [$master getName]] || [$iterm getSigType] eq "CLOCK"
+          || [[$iterm getMTerm] getName] eq "CLK" || ($held && [$master findMTerm CLK] ne "NULL")} {
         continue
       }
       lappend gates [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -326,22 +338,30 @@ set hold_delay_cells {
 
 # For each register input that a held input reaches and that misses the hold margin at either
 # corner on the extraction: delay cells that give what it lacks at both corners, the smallest that
-# covers what is left, or the largest and then again. Returns pin and cell-list pairs.
-proc held_input_choices {margin} {
+# covers what is left, or the largest and then again. A register on the input's own net gets the
+# smallest cell even where it meets the margin, since sign-off wants a buffer between a port and any
+# logic. Returns pin and cell-list pairs.
+proc held_input_choices {margin {shifts {}}} {
   set pins {}
+  set on_port {}
   foreach net [held_input_nets] {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend pins $pin
+        if {[llength [$net getBTerms]]} {
+          lappend on_port [get_full_name $pin]
+        }
       }
     }
   }
   set lacks {}
   foreach scene {fast slow} {
+    set shift [expr {[dict exists $shifts $scene] ? [dict get $shifts $scene] : 0.0}]
     foreach path [find_timing_paths -to $pins -path_delay min -scene $scene -endpoint_path_count 1 \
         -group_path_count [expr {2 * [llength $pins]}]] {
       dict set lacks [get_full_name [get_property $path endpoint]] $scene \
-        [expr {$margin - [get_property $path slack]}]
+        [expr {$margin + $shift - [get_property $path slack]}]
     }
   }
   set choices {}
@@ -350,6 +370,9 @@ proc held_input_choices {margin} {
     set slow 0
     dict with by_scene {}
     if {$fast <= 0 && $slow <= 0} {
+      if {[lsearch -exact $on_port $pin] >= 0} {
+        lappend choices $pin [list [lindex $::hold_delay_cells 0]]
+      }
       continue
     }
     set chosen {}
@@ -385,4 +408,52 @@ proc insert_held_input_cells {choices} {
     }
   }
   puts "held inputs: [llength [dict keys [dict create {*}$choices]]] register inputs got delay cells: $counts"
+}
+
+# Input delays count from the register nearest the mean clock arrival. With both corners loaded the
+# constraints take the register nearest it at both corners at once (at_mean_arrival), while sign-off,
+# one corner a session, takes the nearest at that corner alone, whose clock can come earlier and so
+# launch the inputs earlier. On the first layout of release 1.2's slice, sign-off read arr_data[349]
+# to u_queue.input_data[349] at 4.89 ps of hold where the flow read 5.0 ps. Returns, for each scene,
+# how much later the flow's reference register is clocked than sign-off's (ps, 0 if earlier).
+proc input_reference_shifts {clock} {
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    error "reference shift: no reference register for $clock"
+  }
+  set reference [get_full_name [lindex $words $at+1]]
+  set head "($clock ^) r "
+  set shifts {}
+  foreach scene {fast slow} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro]} {
+        continue
+      }
+      if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
+        continue
+      }
+      with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+      set found [string first $head $text]
+      if {$found >= 0 && [scan [string range $text $found+[string length $head] end] %f:%f early late] == 2} {
+        dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+      }
+    }
+    if {![dict exists $arrivals $reference]} {
+      error "reference shift: no clock arrival at $reference at the $scene corner"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set nearest {}
+    dict for {pin time} $arrivals {
+      if {$nearest eq "" || abs($time - $mean) < abs($nearest - $mean)} {
+        set nearest $time
+      }
+    }
+    dict set shifts $scene [expr {max(0.0, [dict get $arrivals $reference] - $nearest)}]
+  }
+  puts [format "reference shift: %s, later than the nearest register to the mean by %.2f ps (fast) and %.2f ps (slow)" \
+    $reference [dict get $shifts fast] [dict get $shifts slow]]
+  return $shifts
 }

@@ -36,7 +36,7 @@ set count [expr {round(([mean_clock_arrival clk slow] - [mean_clock_arrival reg_
 # Hold of the ingress inputs, held back until now (hold_inputs_until_extraction): delay cells in
 # front of each register input that lacks hold, of the delay that it lacks.
 free_held_inputs
-set held_choices [held_input_choices $ingress_hold_margin]
+set held_choices [held_input_choices $ingress_hold_margin [input_reference_shifts clk]]
 global_route -start_incremental
 insert_held_input_cells $held_choices
 for {set buffer 0} {$buffer < abs($count)} {incr buffer} {
