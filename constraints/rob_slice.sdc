@@ -58,6 +58,35 @@ set core [at_mean_arrival clk]
 set outside [expr {0.5 * $period}]
 set_input_delay {*}$core -max $outside [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+
+# Minimum input delays: budgets drawn from the earliest arrival that the top delivers.
+# In the block these inputs are driven by registers of the top on the same balanced tree (the
+# steering register for arr_*, the merge's credit register for cmt_credit, the core control for
+# rst_n and bist_start), directly into a west slice and through that slice's pass-through into its
+# east neighbour, so the earliest data reach the pin well after the slice registers' mean clock
+# arrival. Flat timing of release 1.1.1's routed block (make flat-timing, slice_inputs.txt) gives
+# each input of each of the four placements its earliest arrival against the mean clock arrival at
+# that slice's own registers; the smallest over the four placements and the three corners, all at
+# the fast corner (runs/slice_input_budgets.rst):
+#   arr_*        26.3 ps (u_slice2 arr_line[21])     cmt_credit   60.1 ps (u_slice3 cmt_credit[1])
+#   rst_n        69.1 ps (u_slice0)                  bist_start   35.9 ps (u_slice0)
+# Each budget is that arrival less a margin of 10 ps, rounded down to a whole ps: the top is placed
+# and routed again on each new slice, so an input's earliest arrival moves with the top's layout.
+# The top's hold repair times the slices' views, whose hold checks follow from these budgets, and
+# flat timing of the block at every corner is the check that the top delivers them.
+# The other inputs keep 0. cmt_fwd_in_* and ret_*_in come from a neighbour slice's own registers,
+# whose outputs are held only to their own minimum output delay of 0. The scan inputs are timed in
+# two placements only in operation, the earliest 8.2 ps after the mean. scan_en and test_mode are
+# constant in every mode.
+set input_budgets {
+  arr_*       16
+  cmt_credit* 50
+  rst_n       59
+  bist_start  25
+}
+foreach {pattern budget} $input_budgets {
+  set_input_delay {*}$core -min $budget [get_ports $pattern -filter "direction == input"]
+}
 set_output_delay {*}$core -max $outside [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 

@@ -202,6 +202,49 @@ foreach side {max min} {
   report_checks -path_delay $side -group_path_count 100 -endpoint_path_count 1 -format end >> $report_dir/flat_paths.txt
 }
 
+# Earliest data arrival at each input of each slice, against the mean clock arrival at that slice's
+# own registers, which is where the slice's constraints count their input delays from
+# (constraints/rob_slice.sdc, inputs). The slice's minimum input delays are drawn from this table.
+if {$routed} {
+  set out [open $report_dir/slice_inputs.txt w]
+  puts $out "# slice port earliest_arrival_ps slice_mean_clock_ps earliest_minus_mean_ps (corner $corner)"
+  foreach slice $slices {
+    set name [get_full_name $slice]
+    set arrivals {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+      if {[string match $name/* [get_full_name $pin]] && \
+          ![string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+      }
+    }
+    if {![llength $arrivals]} {
+      error "flat timing: no registers found in $name"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach pin [get_pins $name/* -filter "direction == input"] {
+      set port [get_property $pin lib_pin_name]
+      if {$port eq "clk"} {
+        continue
+      }
+      set earliest {}
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_min_$edge]
+        if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF" && abs($arrival) < 1e6} {
+          if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+          }
+        }
+      }
+      if {$earliest eq ""} {
+        puts $out "$name $port none [format %.1f $mean] none"
+      } else {
+        puts $out [format "%s %s %.1f %.1f %.1f" $name $port $earliest $mean [expr {$earliest - $mean}]]
+      }
+    }
+  }
+  close $out
+}
+
 if {[llength $missing]} {
   error "flat timing: drivers without parasitics on timed nets: [lrange $missing 0 9]"
 }

@@ -1,0 +1,117 @@
+Slice input budgets
+===================
+
+Release 1.1.1's slice constraints set a minimum input delay of 0 on every input, counted from the
+slice registers' mean clock arrival, so each input register found inside the slice its whole hold
+time, the 8 ps of hold uncertainty and the derates of its own clock branch. The slice carried 2,370
+hold buffers on its arrival inputs ``arr_*``, up to five on a bit (``arr_data[430]``: three BUFx2
+and two BUFx4 in front of ``u_queue.input_data[430]``). In the block these pins are driven by
+registers of the top on the same balanced tree, through a clock-to-output delay and wire, so the
+data reach them well after that mean.
+
+Earliest arrivals
+-----------------
+
+Flat timing of the routed block (``make flat-timing``, ``scripts/flat_timing.tcl``) now writes
+``slice_inputs.txt`` at each corner: for each input of each of the four slices, the earliest data
+arrival (rise or fall) against the mean clock arrival at that slice's own registers. On release
+1.1.1's layout the smallest over the four placements and the three corners were (all at the fast
+corner; ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Driven by
+     - Earliest
+     - Where
+     - Budget
+   * - ``arr_*``
+     - ``u_steer`` registers, and the west slice's pass-through for an east slice
+     - 26.3
+     - ``u_slice2`` ``arr_line[21]``
+     - 16
+   * - ``cmt_credit``
+     - ``u_merge.slice_credit`` registers, and the east slice's pass-through for a west slice
+     - 60.1
+     - ``u_slice3`` ``cmt_credit[1]``
+     - 50
+   * - ``rst_n``
+     - ``u_core_ctrl.slice_rst_n``, and the pass-through
+     - 69.1
+     - ``u_slice0``
+     - 59
+   * - ``bist_start``
+     - ``u_core_ctrl.slice_bist_start``, and the pass-through
+     - 35.9
+     - ``u_slice0``
+     - 25
+   * - ``cmt_fwd_in_*``
+     - the west slice's ``cmt_*`` outputs
+     - 42.6
+     - ``u_slice3``
+     - 0
+   * - ``ret_*_in``
+     - the east slice's ``ret_*`` outputs
+     - 89.5
+     - ``u_slice0``
+     - 0
+   * - ``scan_in``, ``scan_ret``
+     - top scan chains, the neighbour's chains
+     - 8.2
+     - ``u_slice2`` ``scan_in[3]``
+     - 0
+
+Each budget is the earliest arrival less a margin of 10 ps, rounded down to a whole ps
+(``constraints/rob_slice.sdc``). The top is placed and routed again on each new slice, so an
+input's earliest arrival moves with the top's layout; the margin covers that move, and flat timing
+of the block at every corner is the check that the top delivers the budgets. The top's own hold
+repair times the slices' views, whose hold checks at these pins follow from the budgets, so a pin
+that the new top reached too early would get its delay at the top. ``signoff/rob_slice.toml``
+bounds each group's minimum input delay at its budget (``[[timing.port]]``).
+
+Per-port budgets were not used. On release 1.1.1's layout the 512 bits of ``arr_data`` arrived
+between 25 and 125 ps after the mean, by their route from the steering register, which changes with
+every layout of the top.
+
+Inputs driven by another slice keep 0. A first version of these budgets took ``cmt_fwd_in_*`` to 32 ps
+and ``ret_*_in`` to 79 ps from the same table. On the layout built with it, flat timing read
+``u_slice0`` ``ret_bist_fail_in[1]`` at 61.0 ps: those pins are driven by the neighbour slice's own
+registers, whose outputs are held only to the slice's minimum output delay of 0, and release
+1.1.1's arrivals there came from the neighbour's hold padding (a 20 ps margin), which the new slice
+no longer has. Flat hold stayed at +5.0 ps on that layout, but the budget had no basis, and was
+taken back.
+
+On the new layout
+-----------------
+
+The layout built on these budgets (the release 1.2 candidate, ``make flat-timing`` on the working
+build) read, smallest over the four placements and three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Budget
+     - Earliest
+     - Where
+   * - ``arr_*``
+     - 16
+     - 27.9
+     - ``u_slice0`` ``arr_line[47]``, fast
+   * - ``cmt_credit``
+     - 50
+     - 69.1
+     - ``u_slice3`` ``cmt_credit[1]``, fast
+   * - ``rst_n``
+     - 59
+     - 71.9
+     - ``u_slice0``, fast
+   * - ``bist_start``
+     - 25
+     - 33.2
+     - ``u_slice0``, fast
+
+Every budget holds with at least 8.2 ps to spare, and flat timing read hold at +5.0 ps at the fast
+corner and +16.6 ps at the slow one. The inputs driven by another slice arrived no earlier than
+48.4 ps (``cmt_fwd_in_*``) and 55.0 ps (``ret_*_in``) after the mean, and the scan inputs 6.3 ps.
