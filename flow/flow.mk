@@ -19,13 +19,14 @@ define stage_digest
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
-.PHONY: slice-floorplan slice-place slice-cts slice-global-route slice-route slice-final slice-gds slice-picture slice-check
+.PHONY: slice-floorplan slice-place slice-cts slice-global-route slice-route slice-eco slice-final slice-gds slice-picture slice-check
 
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
 slice-place: $(SLICE_BUILD)/2_place.odb
 slice-cts: $(SLICE_BUILD)/3_cts.odb
 slice-global-route: $(SLICE_BUILD)/4_global_route.odb
 slice-route: $(SLICE_BUILD)/5_route.odb
+slice-eco: $(SLICE_BUILD)/5_eco.odb
 slice-final: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds
 slice-picture: $(SLICE_BUILD)/rob_slice.png
@@ -52,7 +53,7 @@ $(SLICE_BUILD)/2_place.odb: $(SLICE_BUILD)/2_place.digest
 $(SLICE_BUILD)/2_place.def $(SLICE_BUILD)/2_place.v: $(SLICE_BUILD)/2_place.odb ;
 
 # clock tree
-$(SLICE_BUILD)/3_cts.digest: $(SLICE_SETUP) flow/rob_slice/clock.tcl $(SLICE_CONSTRAINTS) $(SLICE_BUILD)/2_place.odb
+$(SLICE_BUILD)/3_cts.digest: $(SLICE_SETUP) flow/rob_slice/clock.tcl flow/scan_leaves.tcl $(SLICE_CONSTRAINTS) $(SLICE_BUILD)/2_place.odb
 	$(stage_digest)
 
 $(SLICE_BUILD)/3_cts.odb: $(SLICE_BUILD)/3_cts.digest
@@ -88,7 +89,7 @@ $(SLICE_BUILD)/4_global_route.odb: $(SLICE_BUILD)/4_global_route.digest
 $(SLICE_BUILD)/4_global_route.def $(SLICE_BUILD)/4_global_route.v: $(SLICE_BUILD)/4_global_route.odb ;
 
 # detailed route
-$(SLICE_BUILD)/5_route.digest: $(SLICE_SETUP) flow/rob_slice/route.tcl $(SLICE_CONSTRAINTS) $(SLICE_BUILD)/4_global_route.odb
+$(SLICE_BUILD)/5_route.digest: $(SLICE_SETUP) flow/extract.tcl flow/rob_slice/route.tcl $(SLICE_CONSTRAINTS) $(SLICE_BUILD)/4_global_route.odb
 	$(stage_digest)
 
 $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/5_route.digest
@@ -99,8 +100,20 @@ $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/5_route.digest
 
 $(SLICE_BUILD)/5_route.def $(SLICE_BUILD)/5_route.v: $(SLICE_BUILD)/5_route.odb ;
 
+# ECO on the routed slice: slews and hold on the extraction that sign-off reads
+$(SLICE_BUILD)/5_eco.digest: $(SLICE_SETUP) flow/extract.tcl flow/eco.tcl flow/rob_slice/eco.tcl $(SLICE_CONSTRAINTS) $(SLICE_BUILD)/5_route.odb
+	$(stage_digest)
+
+$(SLICE_BUILD)/5_eco.odb: $(SLICE_BUILD)/5_eco.digest
+	$(slice_tree_env) $(call slice_pnr,flow/rob_slice/eco.tcl,$(SLICE_BUILD)/5_eco.log)
+	@grep -E '^(5_eco|eco|limit violators|router violations)[ :]' $(SLICE_BUILD)/5_eco.log
+	$(call zero_count,$(SLICE_BUILD)/5_eco.log,limit violators)
+	$(call zero_count,$(SLICE_BUILD)/5_eco.log,router violations)
+
+$(SLICE_BUILD)/5_eco.def $(SLICE_BUILD)/5_eco.v: $(SLICE_BUILD)/5_eco.odb ;
+
 # fill, supplies and timing on extracted wires
-$(SLICE_BUILD)/final.digest: $(SLICE_SETUP) flow/rob_slice/final.tcl $(SLICE_CONSTRAINTS) $(SLICE_BUILD)/5_route.odb
+$(SLICE_BUILD)/final.digest: $(SLICE_SETUP) flow/extract.tcl flow/rob_slice/final.tcl $(SLICE_CONSTRAINTS) $(SLICE_BUILD)/5_eco.odb
 	$(stage_digest)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.digest

@@ -1,5 +1,5 @@
 GROWTH_DIR ?= $(BUILD)/growth
-GROWTH_SLICE_STAGES = 1_floorplan 2_place 3_cts 4_global_route 5_route final
+GROWTH_SLICE_STAGES = 1_floorplan 2_place 3_cts 4_global_route 5_route 5_eco final
 GROWTH_TOP_STAGES = 1_floorplan 2_place 3_cts 4_global_route 5_route 5_eco final
 
 .PHONY: cell-growth cell-growth-bad

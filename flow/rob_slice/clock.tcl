@@ -15,12 +15,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree 3_cts_tree
 
+# scan chains in the order of the tree's leaves
+# Release 1.1.1's slice, stitched before the tree, carried 1,002 hold buffers on scan links, nearly
+# all between leaves; the top's chains, stitched again by leaf, went from 1,474 to 61.
+source [file join [file dirname [info script]] .. scan_leaves.tcl]
+
 # port delays from the built tree
 read_constraints_after_tree {estimate_parasitics -placement}
 
-# setup first, then hold
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# delay cells for hold from here on
+unset_dont_use [get_lib_cells $hold_cells]
+
+# hold on the arrival inputs waits for the routed extraction
+hold_inputs_until_extraction
+
+# setup and hold at both corners, in one call, ends that meet the hold margin left as they are
+repair_setup_and_hold $setup_margin $hold_margin
 detailed_placement
 check_placement
 

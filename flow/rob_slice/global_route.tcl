@@ -3,14 +3,21 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage 3_cts
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer M5
 read_constraints_after_tree {estimate_parasitics -placement}
 
 # a buffer between each input and the gates that it meets, which sign-off asks of every port
 # The buffers come ahead of the repairs, which time them, and again after them for any gate that the
-# setup repair has hung on an input since.
-buffer_input_gates $port_buffer
+# setup repair has hung on an input since. The held arrival inputs are freed for it, and held again
+# with the nets behind the new buffers.
+proc buffer_input_gates_held {buffer_cell} {
+  free_held_inputs
+  buffer_input_gates $buffer_cell
+  hold_inputs_until_extraction
+}
+buffer_input_gates_held $port_buffer
 detailed_placement
 
 # global route and its congestion map
@@ -20,9 +27,8 @@ global_route -congestion_report_file $congestion -allow_congestion -verbose
 report_congestion $congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-buffer_input_gates $port_buffer
+repair_setup_and_hold $setup_margin $hold_margin
+buffer_input_gates_held $port_buffer
 
 detailed_placement
 check_placement

@@ -67,6 +67,8 @@ set max_routing_layer M6
 
 # scan
 set scan_chains 4
+# the chains that the clock-tree stage stitches again by leaf (flow/scan_leaves.tcl)
+set leaf_chains {clk {0 1 2 3}}
 set scan_tile 20
 set scan_cells {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
@@ -86,10 +88,32 @@ set clock_buffers {BUFx12f_ASAP7_75t_L}
 # The skew limit keeps the port registers within 5% of the period of the mean arrival at both corners.
 set clock_skew_limit 30
 set clock_tree_options {}
-# Flat timing of the block in the top reads hold 4 to 6 ps worse than the block alone, and the fast
-# corner's hold fell by up to 12 ps from the global route to the extracted wires (input ports that
-# also feed a pass-through buffer).
-set hold_margin 20
+# Hold is repaired to this margin and no further. Release 1.1.1 repaired to 20 ps, for two readings
+# that the flow now shares with sign-off: flat timing of the block read hold 4 to 6 ps worse than
+# the slice alone, and the fast corner's hold fell by up to 12 ps from the global route to the
+# extracted wires. The flow times the extraction that sign-off reads (extract_for_timing in
+# flow/lib.tcl), and the ECO stage mends what the repairs leave under the margin.
+set hold_margin 5
+# The delay cells fall under *xp* above. From the clock tree on, hold repair may use the two
+# largest, as in the top: HB4xp67 gives 34 to 41 ps at the fast corner in the area of a BUFx4, which
+# gives 17. The held inputs and the ECO take HB1xp67 to HB4xp67 by the delay that a pin lacks
+# (hold_delay_cells in flow/lib.tcl).
+set hold_cells {HB3xp67_ASAP7* HB4xp67_ASAP7*}
+# Setup is repaired to sign-off's target of +25 ps at every stage, and the ECO's delay cells keep it.
+# Repaired to 5 ps, the route stage read +21.1 ps on its own extraction and the ECO stage +24.3 ps on
+# sign-off's, on an input path from cmt_credit[0].
+set setup_margin 25
+set eco_setup_margin $setup_margin
+
+# The arrival inputs arr_* reach their queue registers through the port buffers. Their hold counts
+# from the minimum input delay of the constraints, which the top's earliest arrival sets
+# (constraints/rob_slice.sdc), and the estimates before routing misplace the registers' clock
+# arrival against the mean: release 1.1.1's slice carried 2,370 hold buffers on these inputs, up to
+# five on a bit. These nets are held untouched from the clock tree on, and their hold is repaired
+# once, on the routed extraction, with delay cells. The walk takes every buffer behind an input,
+# since the pass-through buffer shares the input's net with the register side.
+set held_input_patterns {arr_*}
+set held_input_branches 1
 
 # fill, in every threshold flavour, since a gap takes the implant of the cells beside it
 set fill_cells {}
