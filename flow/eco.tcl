@@ -15,6 +15,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_wire_rc -clock -layer M5
 
 set eco_buffer BUFx4_ASAP7_75t_R
+set eco_port_buffer BUFx2_ASAP7_75t_SL
 set spef $::env(RESULTS_DIR)/5_eco.spef
 
 proc extracted_timing {spef} {
@@ -139,6 +140,43 @@ proc hold_choices {} {
   return $choices
 }
 
+# Inputs whose net meets logic directly, with the gate pins that it meets: the timing repairs can
+# rebuild logic onto a port's net past its port buffer, and sign-off wants a buffer between each
+# port and its logic (cm_ready met two rebuilt gates in the first top of release 1.2). Buffers,
+# inverters, delay cells and clock pins do not count, as in buffer_input_gates. The port buffer
+# goes in only where each gate keeps eco_setup_margin beyond its delay; else the stage stops.
+set port_buffer_delay 20
+proc unbuffered_inputs {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [llength [get_clocks -quiet [$bterm getName]]] > 0} {
+      continue
+    }
+    set gates {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isCore] || [regexp {^(BUF|INV|HB)} [$master getName]] || [$iterm getSigType] eq "CLOCK"
+          || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup - $::port_buffer_delay < $::eco_setup_margin} {
+        error "eco: [get_full_name $pin] on input [$bterm getName] has $setup ps of setup slack, too little\
+          for a port buffer"
+      }
+      lappend gates [get_full_name $pin]
+    }
+    if {[llength $gates]} {
+      dict set found [$bterm getName] $gates
+      puts "eco: input [$bterm getName] meets [join $gates {, }]"
+    }
+  }
+  return $found
+}
+
 # Rounds of edits, each on the extraction of the round before, until nothing is left to mend; a
 # round's routing can move what the round before settled.
 set eco_rounds 3
@@ -148,12 +186,14 @@ extracted_timing $spef
 for {set round 1} {1} {incr round} {
   set loads_of [slew_loads]
   set hold_pins [hold_choices]
-  if {![dict size $loads_of] && ![llength $hold_pins]} {
+  set bare_inputs [unbuffered_inputs]
+  if {![dict size $loads_of] && ![llength $hold_pins] && ![dict size $bare_inputs]} {
     break
   }
   if {$round > $eco_rounds} {
-    error "eco: after $eco_rounds rounds, [dict size $loads_of] nets past their slew limit and\
-      [expr {[llength $hold_pins] / 2}] register inputs short of hold are left"
+    error "eco: after $eco_rounds rounds, [dict size $loads_of] nets past their slew limit,\
+      [expr {[llength $hold_pins] / 2}] register inputs short of hold and [dict size $bare_inputs] inputs\
+      without a port buffer are left"
   }
   puts "eco: round $round"
   set edited_nets {}
@@ -198,6 +238,28 @@ for {set round 1} {1} {incr round} {
       }
     }
     puts "eco: [get_full_name $inst] at $location um drives [join $loads {, }] of $net"
+  }
+  dict for {port gates} $bare_inputs {
+    set load_x 0
+    set load_y 0
+    foreach gate $gates {
+      lassign [pin_location $gate] lx ly
+      set load_x [expr {$load_x + $lx / double([llength $gates])}]
+      set load_y [expr {$load_y + $ly / double([llength $gates])}]
+    }
+    set inst [insert_buffer -buffer_cell $eco_port_buffer -load_pins [get_pins $gates] \
+      -location [list [microns [expr {int($load_x)}]] [microns [expr {int($load_y)}]]] \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $inst
+    set db_inst [$block findInst [get_full_name $inst]]
+    lappend new_insts $db_inst
+    foreach iterm [$db_inst getITerms] {
+      set db_net [$iterm getNet]
+      if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+        lappend edited_nets $db_net
+      }
+    }
+    puts "eco: [get_full_name $inst] in front of the gates of input $port"
   }
   incr all_new [llength $new_insts]
 
