@@ -82,3 +82,27 @@ input_pct = [0.0, 50.0]
 [[rebuilt]]
 committed = "signoff/rob_slice.sources.toml"
 built = "build/rob_top/slice_power_sources.toml"
+
+# Targets of release 1.2 that the slice's sign-off measures (doc/release_notes.rst, release 1.2):
+# setup at least +25 ps (release 1.0's) and hold not below +5 ps over the corners, at most 34,000
+# placed cells, and neither cell area nor the power of the peak workload above release 1.1.1's
+# 6,604.7 um2 and 24.07 mW.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "placed_cells"
+max = 34000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6604.7
+
+[[goal]]
+figure = "power_mw"
+max = 24.07
