@@ -125,3 +125,13 @@ max = 10887.2
 [[goal]]
 figure = "power_mw"
 max = 140.7
+
+# Targets of release 1.2 (doc/release_notes.rst, release 1.2): the block's power and the top's own
+# placed cells not above release 1.1.1's 139.7 mW and 45,145.
+[[goal]]
+figure = "power_mw"
+max = 139.7
+
+[[goal]]
+figure = "placed_cells"
+max = 45145
