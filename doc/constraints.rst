@@ -155,11 +155,46 @@ Slice port budgets
 ------------------
 
 Every slice port leaves half the period to the other side of the boundary (426.5 ps in ``func``
-and ``bist``, 2,500 ps in ``shift``), for inputs and outputs alike, with a minimum delay of 0. Every
-input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_L``, and every output carries 2 fF. The
+and ``bist``, 2,500 ps in ``shift``), for inputs and outputs alike. The minimum output delay is 0,
+and so is the minimum input delay except on the inputs that the top's own registers drive (below).
+Every input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_L``, and every output carries 2 fF. The
 slice's timing views are written from a copy of the file without the driving cells, because the
 top gives the real drivers. The sign-off configuration of the slice
 holds every port to the same half period.
+
+The inputs driven by registers of the top, directly into a west slice and through its
+pass-through into an east slice, take a minimum input delay drawn from the earliest arrival that
+flat timing of release 1.1.1's block gave them in all four placements and at every corner, less a
+margin of 10 ps for the next layout of the top (``runs/slice_input_budgets.rst``). The slice then
+gives these inputs only the hold that the top does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Driven by
+     - Earliest arrival (ps)
+     - Minimum input delay (ps)
+   * - ``arr_*``
+     - steering register
+     - 26.3
+     - 16
+   * - ``cmt_credit``
+     - merge credit register
+     - 60.1
+     - 50
+   * - ``rst_n``
+     - core control
+     - 69.1
+     - 59
+   * - ``bist_start``
+     - core control
+     - 35.9
+     - 25
+
+The inputs driven by a neighbour slice (``cmt_fwd_in_*``, ``ret_*_in``) keep 0, since that slice's
+outputs are held only to the minimum output delay of 0, and so do the scan inputs and the static
+test controls. Flat timing of the block at every corner checks that the top delivers the budgets.
 
 Every output's slew is bounded at 160 ps, half the library's 320 ps. An output net goes on through
 the channel into the neighbour's input or into the top, and neither the slice alone nor the top can

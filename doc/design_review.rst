@@ -171,7 +171,9 @@ A reading of the repository after both levels were signed off gave four more cas
 Each is fixed at its cause, with a run record, or answered where it did not hold. A reading of
 release 1.0's layout (``fd6fbeb``) for the cells that the layout adds to the top and for its setup
 margin gave five more (L5 to L9), taken up for release 1.1. The whole sign-off of release 1.1's
-layout gave one more (L10), fixed in release 1.1.1.
+layout gave one more (L10), fixed in release 1.1.1. A reading of release 1.1.1's slice for the cells
+that its layout adds, and of the difference between the flow's timing and sign-off's, gave four
+more (L11 to L14), taken up for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +282,46 @@ layout gave one more (L10), fixed in release 1.1.1.
        flat timing +5.1 ps.
      - sign-off ``slack`` and ``goals`` (eighth top run), ``make flat-timing``,
        ``runs/area_recovery.rst`` (Hold at the top)
+   * - L11
+     - The slice's constraints set a minimum input delay of 0 on every input, so each input register
+       found inside the slice its whole hold time and its clock branch's derates, although the
+       top's registers drive these pins through a clock-to-output delay and wire. 2,370 hold
+       buffers stood on the arrival inputs, up to five on a bit (``arr_data[430]``: 70 ps of
+       buffers where 42.4 ps were needed, 30.1 ps of slack at FF).
+     - medium
+     - Minimum input delays drawn from the earliest arrival that flat timing gives each group in
+       all four placements and at every corner, less 10 ps (``arr_*`` 16 ps, ``cmt_credit`` 50,
+       ``rst_n`` 59, ``bist_start`` 25). Inputs driven by a neighbour slice keep 0. The arrival
+       inputs are held until the routed extraction and get one delay cell chain each there.
+       715 hold cells on the arrival inputs. On the release layout the top delivers the budgets
+       of ``arr_*``, ``cmt_credit`` and ``bist_start``, not that of ``rst_n`` (40.4 ps at
+       ``u_slice2``), nor 0 on ``u_slice2``'s scan inputs (-5.6 ps); hold is met on those paths
+       (83.5 and 35.3 ps at FF), and the misses stay open.
+     - ``make flat-timing`` (``slice_inputs.txt``), slice sign-off ``sdc`` and ``slack``,
+       ``runs/slice_input_budgets.rst``, ``runs/slice_recovery.rst``
+   * - L12
+     - The slice's chains were stitched before its clock tree existed, so consecutive flops hung
+       on different leaves; 1,002 hold buffers stood on scan links.
+     - medium
+     - The chains are stitched again by leaf once the tree stands, with the top's script, their
+       count, ports and equal shares kept. 349 links between leaves, 9 hold buffers on scan links.
+     - ``make gatesim`` (scan flush of both netlists), ``runs/slice_recovery.rst``
+   * - L13
+     - Release 1.1.1's ECO gave each scan input 8 ps beyond the hold margin for a difference of up
+       to 7.6 ps between the flow's timing and sign-off's on cross-gate scan links, whose cause
+       was not known.
+     - medium
+     - The cause is the extraction: the tool's own engine and sign-off's lump a long clock net's
+       coupling differently (13.0 against 19.4 ps on one net). The flow now extracts as sign-off
+       does, reads the same SPEF, and the allowance is gone at both levels. What remains between
+       the two timers on the same extraction (the input delays' reference register, 0.06 ps, and
+       0.06 ps more on the clock port's driver) is measured and held, with 0.1 ps, in the ECO.
+     - ``runs/extraction.rst``; sign-off ``slack`` of both levels
+   * - L14
+     - 1,791 design-repair buffers at the slice's placement were not read by their nets.
+     - low
+     - Read by the start of their chains: one group (307 buffers, the commit data mux to the
+       commit register at the east pin edge) is caused by where a cell stands; the others serve
+       high-fanout nets across the block. No change was made (the register would carry the same
+       distance on its output to the edge).
+     - ``make cell-growth``, ``runs/slice_recovery.rst`` (Design repair at placement)

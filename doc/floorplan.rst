@@ -223,6 +223,11 @@ from 6,300 to about 2,000. The last flop drives ``scan_out[k]`` through a buffer
 tie cells that the netlist had there are removed. Every flop is clocked from ``clk``, so no chain
 mixes clocks.
 
+Once the clock tree stands the chains are stitched again in the order of its leaves, with their
+ports, count and equal shares kept (the top's script, ``flow/scan_leaves.tcl``). The flops of a
+leaf follow each other, and the leaves follow a serpentine of 20 um tiles. 349 links remain
+between leaves, and 9 hold buffers on scan links (1,002 in release 1.1.1).
+
 Placement
 ---------
 
@@ -243,12 +248,13 @@ payload macros hang on the register tree like any flop. The tree has about 445 b
 to 7, and its latency is about 210 ps at the slow corner and 120 ps at the fast one.
 
 Once the tree stands, the constraints are read again, so that the port delays count from the mean
-clock arrival. Timing is then repaired at the slow and fast corners together, setup first and hold
-after, with a hold margin of 10 ps. Flat timing of the slice in the top reads hold 4 to 6 ps worse
-than the slice alone, and the fast corner loses about 4 ps more from the global route's estimates to
-the extracted wires. The inputs of the payload macros need 50 ps of hold, and the inputs that
-feed registers need their own hold delay, since their minimum input delay is zero from the mean
-arrival. These two take most of the hold buffers.
+clock arrival. Timing is then repaired at the slow and fast corners together, setup and hold in
+one call, to +25 ps of setup and 5 ps of hold, with the delay cells ``HB3xp67`` and ``HB4xp67`` and
+no padding of ends that meet the hold margin. The arrival inputs ``arr_*`` are held untouched until
+the routed extraction, where the clock arrivals are known: each register input behind them then
+gets one chain of delay cells (``HB1xp67`` to ``HB4xp67``) of the delay that it lacks, counted from
+the minimum input delay that the top delivers (Constraints, section Slice port budgets). The inputs
+of the payload macros need 50 ps of hold and take most of the other hold cells.
 
 Routing
 -------
@@ -263,7 +269,11 @@ after, in the current layout). Inserted only after the repairs, these buffers co
 the router's last congestion table shows any overflow, and its list of crowded gcells is kept with
 the reports. The kit's LEF carries no antenna rules and the kit has no diode
 cell, so the antenna check after global routing finds nothing to repair and would stop the flow if
-it did. Detailed routing runs from fresh guides and must end without violations.
+it did. Detailed routing runs from fresh guides and must end without violations. Every extraction
+runs OpenROAD's extractor with the kit's via resistances, as sign-off does (``flow/extract.tcl``).
+After routing the held inputs get their delay cells, timing is repaired once more on the extracted
+wires, and an ECO stage mends any input past its slew limit, any register input short of hold, and
+any input that meets logic without a buffer, routing only the nets that it changed.
 
 Fill and layout
 ---------------

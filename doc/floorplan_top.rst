@@ -162,7 +162,7 @@ stay inside the die.
 At the first synthesis of the current RTL the top's own logic has about 33,850 cells, 19,405 of them
 registers. With the scan flops swapped in, a buffer at each port and the design repaired at
 placement, it takes about 42,800 cells and 9,500 um2, which is 26% of the rows, and about 45,100
-cells and 10,000 um2 once the clock trees and the hold cells are in (release 1.1.1,
+cells and 10,000 um2 once the clock trees and the hold cells are in (releases 1.1.1 and 1.2,
 ``runs/area_recovery.rst``). The requirement of 56% applies to the
 partitions. The top's width is set by the four window macros and their logic columns, and its height
 by the slice array, so the top's rows are not filled to that figure.
@@ -394,12 +394,19 @@ flow. Detailed routing must end with no violation. Hold at the fast corner reads
 on the extracted wires than on the global routes, so the routed design is repaired once more on
 its own extraction.
 
-An ECO stage follows on the routed database. It extracts the wires again and puts a buffer halfway
-between driver and load in front of each input that is past its slew limit; only the new buffers
-are legalised, and only the nets that changed are routed again. It stops the flow unless no slew,
-capacitance or fanout limit is past on the new extraction and the router reports no violation. The
-third whole sign-off of the top found one such input, at the end of a 264 um wire that the detailed
-route had taken round the north-east corner (``runs/top_signoff.rst``).
+An ECO stage follows on the routed database (``flow/eco.tcl``, shared with the slice). It extracts
+the wires again and puts a buffer halfway between driver and load in front of each input that is
+past its slew limit, a delay cell in front of each register input short of hold at either corner,
+and a port buffer between any input and the logic that the repairs rebuilt onto its net; only the
+new cells are legalised, and only the nets that changed are routed again, in rounds on each new
+extraction. It stops the flow unless no slew, capacitance or fanout limit is past on the new
+extraction and the router reports no violation. The third whole sign-off of the top found one such
+input, at the end of a 264 um wire that the detailed route had taken round the north-east corner
+(``runs/top_signoff.rst``).
+
+Every extraction of the flow runs OpenROAD's extractor on the design written as DEF, with the kit's
+via resistances on the cut layers, as sign-off does (``flow/extract.tcl``). The place-and-route
+tool's own extractor read a long clock net 6.4 ps faster than sign-off's (``runs/extraction.rst``).
 
 The final step fills the rows with filler cells of every threshold flavour, since a gap takes the
 implant of the cells beside it, connects every supply pin and checks the wiring. The final database

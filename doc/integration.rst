@@ -32,8 +32,8 @@ and passes only when every check refuses its copy.
      - Timing model at each corner, with both clocks and an arc for every timed port, written
        from the block timed flat. Its setup and clock-to-output figures agree with the flat
        timing of the routed block within 8 ps (1% of the period); the differences seen lie between
-       -2.2 and +2.2 ps (``make handoff`` of the layouts of release 1.1 and 1.1.1; -4.9 to +6.4 ps
-       in release 1.0).
+       -3.0 and +2.4 ps (``make handoff`` of the layout of release 1.2; -2.2 to +2.2 ps in
+       releases 1.1 and 1.1.1, -4.9 to +6.4 ps in release 1.0).
    * - ``rob_top/rob_top.v``, ``rob_top_flat.v``
      - Netlist with the slice's module, and flat. Each links against the kit's cells and the
        SRAMs with no black box; the top's own module links against the slice's LEF and Liberty.
@@ -71,15 +71,15 @@ other two, so the allowed skew is the least of the matching slacks:
      - Allowed
      - Set by
    * - Later
-     - 25.9 ps
-     - hold from ``clk`` to ``reg_clk``, fast corner (into ``u_regs.axil_rdata[27]``)
+     - 15.1 ps
+     - setup from ``reg_clk`` to ``clk``, slow corner (into ``u_core_ctrl.core_reset``)
    * - Earlier
-     - 52.4 ps
-     - hold from ``reg_clk`` to ``clk``, fast corner (into ``u_core_ctrl.status_bist_done``)
+     - 55.8 ps
+     - hold from ``reg_clk`` to ``clk``, fast corner (into ``u_core_ctrl.count_clear``)
 
 These figures come on top of the SDC's clock uncertainty (26 ps for setup, 8 ps for hold), which
-the slacks have already paid, and hold for the layouts of release 1.1 and 1.1.1 (``build/rob_top/skew``).
-Release 1.0 allowed 10.9 ps later and 68.0 ps earlier.
+the slacks have already paid, and hold for the layout of release 1.2 (``build/rob_top/skew``).
+Releases 1.1 and 1.1.1 allowed 25.9 ps later and 52.4 ps earlier, release 1.0 10.9 ps and 68.0 ps.
 
 Resets
 ------
@@ -130,6 +130,22 @@ Scan has 24 chains: 16 through the slices, seven in the top on ``clk`` and one i
 ``reg_clk``. Shift runs at 200 MHz with ``scan_en`` high. ``test_mode`` holds every clock gate open
 and must be high during scan and low in functional operation.
 
+Slice budgets
+-------------
+
+The four slices are hardened with minimum input delays on the inputs that the top's own registers
+drive (``doc/constraints.rst``, section Slice port budgets): 16 ps on ``arr_*``, 50 ps on
+``cmt_credit``, 59 ps on ``rst_n`` and 25 ps on ``bist_start``, counted from the mean clock arrival
+at the slice's registers; every other slice input keeps 0. A top that reaches such a pin earlier
+than its budget leaves the slice's own sign-off optimistic there; flat timing of the block judges
+the real hold. On release 1.2's layout (clean build of ``2f01e68``) flat timing gives the earliest
+arrivals over the four placements, all at the fast corner, as 24.7 ps on ``arr_*``, 69.3 ps on
+``cmt_credit``, 40.4 ps on ``rst_n`` and 32.8 ps on ``bist_start``, and -5.6 ps on the scan inputs
+of ``u_slice2``, which the top's ``scan_in`` ports drive directly (``slice_inputs.txt`` of ``make
+flat-timing``; ``runs/slice_input_budgets.rst``, On the release layout). ``rst_n`` and the scan
+inputs thus arrive before their budgets, with hold met on those paths by 83.5 ps and 35.3 ps; this
+is open in the README. The budgets bind only inside the block: the block's own ports are timed by its hand-off views.
+
 Physical
 --------
 
@@ -155,9 +171,9 @@ block's origin, and the bump at column i and row j is VDD when i + j is even; th
 all 40 to ``build/rob_top/bumps.tsv``. The M9 mesh lies under them, with each bump midway between a
 VDD and a VSS strap.
 
-At the peak workload, the bench run ``workload`` at the typical corner, the block draws 139.7 mW
-from 0.7 V, 200 mA, or about 10.0 mA for each VDD bump (release 1.0: 140.7 mW). The IR limit is
-set at 1.25 times that power, 249 mA, or 12.5 mA a bump. The SRAMs are charged at the specification's 4 mW and 3 mW each
+At the peak workload, the bench run ``workload`` at the typical corner, the block draws 137.9 mW
+from 0.7 V, 197 mA, or about 9.9 mA for each VDD bump (release 1.1.1: 139.7 mW; release 1.0:
+140.7 mW). The IR figures are taken at 1.25 times that power, 246 mA, or 12.3 mA a bump. The SRAMs are charged at the specification's 4 mW and 3 mW each
 (section Estimates).
 
 IR drop
@@ -183,33 +199,33 @@ and passes only when each is refused.
      - Of 0.7 V
    * - VDD
      - ``rob_top``'s own grid
-     - 8.20
+     - 8.73
      -
-     - 8.20
-     - 1.17%
+     - 8.73
+     - 1.25%
    * - VDD
      - ``u_slice0`` to ``u_slice3``
-     - 8.28 to 9.48
+     - 8.17 to 9.35
      - 4.85
-     - 13.13 to 14.33
-     - 1.88 to 2.05%
+     - 13.02 to 14.20
+     - 1.86 to 2.03%
    * - VSS
      - ``rob_top``'s own grid
-     - 7.90
+     - 9.14
      -
-     - 7.90
-     - 1.13%
+     - 9.14
+     - 1.31%
    * - VSS
      - ``u_slice0`` to ``u_slice3``
-     - 9.23 to 9.47
+     - 9.10 to 9.35
      - 4.72
-     - 13.94 to 14.19
-     - 1.99 to 2.03%
+     - 13.82 to 14.06
+     - 1.97 to 2.01%
 
 Every instance is within the limit of 3% (21.0 mV) on both rails, with the worst at ``u_slice0`` on
-VDD, 2.05%, under its low payload macro. The figures are from the sign-off runs of the clean build
-of release 1.1.1 (``runs/top_signoff.rst``, section Release 1.1.1), equal to release 1.1's, and ``doc/images/ir_vdd.png`` and ``ir_vss.png`` are their
-maps.
+VDD, 2.03%, under its low payload macro. The figures are from the sign-off runs of the clean build
+of release 1.2 (``runs/top_signoff.rst``, section Release 1.2), and ``doc/images/ir_vdd.png`` and
+``ir_vss.png`` are their maps; release 1.1.1 gave 2.05% at worst.
 
 Estimates
 ---------

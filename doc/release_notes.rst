@@ -1,10 +1,122 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``rob_top`` is the commit that the README names; releases 1.1.1, 1.1 and 1.0 are
+``298edfe``, ``86d0117`` and ``fd6fbeb``. It rebuilds the slice to recover the cells that its layout
+added, and the top on the new slice. The RTL, the testbench, the top's constraints, the outlines,
+channels, pin edges and layers of both levels are those of release 1.1.1. The record of its clean
+build is in ``runs/top_signoff.rst`` (section Release 1.2).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Extraction: every stage of the flow now extracts its wires as sign-off does, with OpenROAD's
+  extractor and the kit's via resistances (``flow/extract.tcl``). The tool's own extraction had
+  read a long clock net 6.4 ps faster than sign-off's, which was the unexplained difference of up
+  to 7.6 ps on cross-gate scan links at the top (``runs/extraction.rst``; finding L13). The ECO
+  stage's 8 ps scan allowance is gone at both levels; every end is mended to the 5 ps margin, plus
+  the measured 0.1 ps residual between the two timers and, on paths from input ports, the shift of
+  the input delays' reference register.
+- Slice input budgets: the inputs that the top's registers drive take a minimum input delay drawn
+  from the earliest arrival that flat timing gives them in all four placements, less 10 ps
+  (``arr_*`` 16 ps, ``cmt_credit`` 50 ps, ``rst_n`` 59 ps, ``bist_start`` 25 ps;
+  ``runs/slice_input_budgets.rst``; finding L11).
+- Slice layout flow, as the top's: delay cells from the clock tree on, no padding past the 5 ps hold
+  margin (20 ps before), the arrival inputs held until the routed extraction and mended there with
+  one delay cell chain each, scan chains stitched again by leaf (finding L12), a repair on the
+  extraction, an ECO stage, and setup repaired to the +25 ps sign-off target at every stage
+  (``runs/slice_recovery.rst``).
+- Port buffers: a register on an input's own net now gets a delay cell or a port buffer, and the
+  ECO stage puts a buffer between any input and the logic that the repairs rebuilt onto its net,
+  since sign-off wants one between each port and its logic.
+- The design repair at the slice's placement was read by net (finding L14); it is left as it was.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1.1
+     - Release 1.2
+   * - Placed cells of the slice (target at most 34,000)
+     - 36,488
+     - 33,393
+   * - Hold cells of the slice (target at most 1,500)
+     - 4,096
+     - 855
+   * - Slice sign-off: setup at SS (target +25.0 ps), hold at SS and FF (target +5 ps)
+     - +25.0 ps; +11.3 ps (worst)
+     - +41.2 ps; +14.1 and +5.7 ps
+   * - Slice cell area, power of the peak workload at TT
+     - 6,604.7 um2, 24.07 mW
+     - 6,344.3 um2, 23.77 mW
+   * - Flat timing, setup at SS (target +10 ps), hold at SS and FF (target +5 ps)
+     - +26.3 ps; +23.6 and +5.1 ps
+     - +15.1 ps; +22.5 and +5.2 ps
+   * - Top sign-off: setup (target +15 ps), hold at FF (target +5 ps)
+     - +25.8 ps, +5.4 ps
+     - +15.2 ps, +5.0 ps
+   * - Hold cells of the top (target at most 2,000)
+     - 1,308
+     - 1,053
+   * - Placed cells of the top's own logic (not above 45,145; release 1.1's 45,000 stays)
+     - 45,145
+     - 45,060
+   * - Placed cells of the block, four slices and the top's own
+     - 191,097
+     - 178,632
+   * - Cell area of the top's own cells, power of the block
+     - 10,010.7 um2, 139.7 mW
+     - 9,946.3 um2, 137.9 mW
+   * - ECO scan allowance
+     - 8 ps beyond the margin
+     - none, at both levels
+
+The release 1.2 figures are those of the whole sign-off runs of the clean build, ``make flat-timing``
+and ``make cell-growth`` on the same build (``runs/top_signoff.rst``, section Release 1.2); its
+figures are within the bounds of those that the working build's runs recorded (the ``record`` check
+passed 18 of 18 at the slice and 17 of 17 at the top), and its layout picture is byte-equal to the
+working build's (``runs/slice_signoff.rst``, ``runs/top_signoff.rst``). The working build's DEFs
+were not kept, so the two layouts were not compared byte for byte.
+
+Weaknesses
+~~~~~~~~~~
+
+- The top's setup slack at sign-off is +15.2 ps against the +15 ps target, and flat timing's +15.1
+  ps at SS, on the crossing from ``u_regs.ctrl_write`` (``reg_clk``) into ``u_core_ctrl.core_reset``,
+  whose hold needs two ``HB3xp67`` on the fast corner. The top's figures moved by some 20 ps of
+  setup and 450 cells between layouts built on slices that differed in a few hundred cells, so
+  each new slice needs a new reading of the top.
+- The top's own logic holds 45,060 placed cells against release 1.1's target of 45,000
+  (``signoff/pending``); the first top built on a slice of this release's flow held 44,802, on a
+  slice whose budgets and margins were later changed.
+- The commit data mux of the slice reaches the commit register at the east pin edge through 307
+  repair buffers (finding L14); no placement change was tried.
+- The release's top does not deliver two of the slice's input budgets: ``rst_n`` reaches
+  ``u_slice2`` 40.4 ps after its mean clock arrival at the fast corner (budget 59 ps) and the top's
+  ``scan_in`` ports reach ``u_slice2``'s scan inputs at -5.6 ps (budget 0). Hold is met on those
+  paths by 83.5 and 35.3 ps in flat timing, so no path fails, but the slice's own sign-off reads
+  them up to 18.6 ps later than the block delivers them, and no check compares the arrivals with
+  the budgets (``runs/slice_input_budgets.rst``, On the release layout).
+- The weaknesses of release 1.1.1 below stand, but for the scan allowance and the slice's hold
+  cells.
+
+Not run
+~~~~~~~
+
+- A placement trial for the commit data path of the slice.
+- A check that compares each slice input's earliest arrival in the block with its budget.
+- Everything under Not run for release 1.1.1 and 1.1 below, but the rebuilt slice.
+
 Release 1.1.1
 -------------
 
-Release 1.1.1 of ``rob_top`` is the commit that the README names; release 1.1 is ``86d0117`` and
+Release 1.1.1 of ``rob_top`` is commit ``298edfe``; release 1.1 is ``86d0117`` and
 release 1.0 ``fd6fbeb``. It is release 1.1 with one change in the top's layout flow: the ECO stage
 after detailed routing gives each register input short of hold a delay cell (``flow/rob_top/eco.tcl``;
 ``runs/area_recovery.rst``, Hold at the top; Design review, finding L10). The RTL, the testbench,

@@ -170,8 +170,10 @@ output register selects from all twenty slots.
 
 The synthesis of the frozen RTL (``make synth-top``) gives 33,841 cells and 19,405 registers. The
 layout adds about a third as many cells again for scan, port buffers, tie cells, design and timing
-repair, the clock trees and hold, so the top of release 1.1.1 holds 45,145 placed cells (release
-1.1: 45,010); release 1.0 held 53,842 (``runs/cell_growth.rst``, ``runs/area_recovery.rst``).
+repair, the clock trees and hold, so the top of release 1.2 holds 45,060 placed cells (release
+1.1.1: 45,145, release 1.1: 45,010); release 1.0 held 53,842 (``runs/cell_growth.rst``,
+``runs/area_recovery.rst``). The slice's 27,901 synthesized cells become 33,393 placed cells in
+release 1.2 (36,488 before, ``runs/slice_recovery.rst``).
 
 The outlines below are those of the built floorplans. The slice's width follows from its
 synthesized cells, scan flops included, at 56% of the core clear of its two macros and their halos.

@@ -317,7 +317,8 @@ Hold at the top. Release 1.1's sign-off read 11 scan links below 5 ps at the fas
 admission, the steering register). The flow's timing read them at 5 ps and more: on the worst,
 10.6 ps, on its own extraction and on an exact one alike, and sign-off's clock reached the
 capturing register 7.6 ps later against the launching one. The cause of that difference was not
-found in the flow's timer; the fix allows for it. A session with the fast corner alone loaded (on
+found in the flow's timer; the fix allows for it. Release 1.2 found it in the extraction and took
+the allowance out (``runs/extraction.rst``). A session with the fast corner alone loaded (on
 release 1.1's routed database, its own extraction) read the same 134 scan links under 13 ps, with the
 same slacks, as the two-corner session, and 10.65 ps on the worst, so mixing corners in one session
 is not the cause.
@@ -462,9 +463,9 @@ Not run or not checked
 
 - The layers of the long nets over the slices were not set: over a slice the top has M7 alone,
   and with the crosstalk cures off no repair sought a faster layer for them.
-- The slice was not rebuilt, since no cause lay in it; its 4,096 hold buffers (2,370 on its
+- The slice was not rebuilt in releases 1.1 and 1.1.1; its 4,096 hold buffers (2,370 on its
   arrival inputs, 1,002 on scan links, ``runs/cell_growth.rst``) have the same kinds of cause as
-  the top's and were not taken up.
+  the top's, and release 1.2 takes them up (``runs/slice_recovery.rst``).
 - The trial runs were not signed off whole (trial N only by the slack check alone, before it went
   into release 1.1.1), and trials A to E
   ran on the flow of the early scripts S1 and S2; their figures compare each with its own

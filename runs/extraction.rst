@@ -106,5 +106,14 @@ which flat timing reads too. The repair on extraction inside the route stages
 the sign-off extraction and mends what is left.
 
 With the flow reading what sign-off reads, the ECO stage's scan allowance goes: every register
-input, scan inputs included, is mended to the 5 ps hold margin alone, at both levels
-(``flow/eco.tcl``).
+input, scan inputs included, is mended to the 5 ps hold margin at both levels (``flow/eco.tcl``).
+
+What the two timers still read apart on the same extraction was measured on the first slice of
+release 1.2, where sign-off read ``arr_data[349]`` to ``u_queue.input_data[349]`` at +4.89 ps of
+hold at FF and the flow +5.01 ps. The reports part in two places. The input delays count from the
+register nearest the mean clock arrival, which the constraints choose over both corners at once in
+the flow and sign-off at each corner alone: 0.06 ps at the fast corner. The clock port's driving
+cell and the first clock buffer then read about 0.1 ps apart along the capturing clock path. The
+ECO stage now measures the first (``input_reference_shifts`` in ``flow/lib.tcl``) and adds it to
+paths from input ports, and holds every end 0.1 ps past the margin for the second. On the rebuilt
+slice sign-off read +5.68 ps at FF, on the top +5.03 ps.

@@ -251,3 +251,39 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0; IR worst 2.05% at 1.25x
      - 410.7 x 282.7 um
      - :doc:`top_signoff`
+   * - slice sign-off, release 1.2 (first)
+     - slice, first layout of the new flow
+     - whole sign-off, FAIL (``electrical``: no port buffer before ``arr_data[157]``'s logic)
+     - not kept
+     - +4.89 (FF)
+     - not kept
+     - not kept
+     - 107.9 x 129.6 um
+     - :doc:`slice_signoff`
+   * - slice sign-off, release 1.2
+     - slice 33,393 placed cells, flow of ``fa2f36e``
+     - whole sign-off, PASS, ``--record`` (twice)
+     - +41.2 / 0 (sign-off)
+     - +5.7
+     - 0
+     - 0; IR VDD 0.55%, VSS 0.54%
+     - 107.9 x 129.6 um
+     - :doc:`slice_signoff`
+   * - top sign-off, release 1.2
+     - top 45,060 placed cells on the new slice
+     - whole sign-off, FAIL twice (``port_buffers`` on ``cm_ready``, ``levels``), then PASS, ``--record``
+     - +15.2 / 0 (sign-off)
+     - +5.0
+     - 0
+     - 0; IR VDD 1.07%, VSS 1.07%
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`
+   * - release 1.2, clean build
+     - both levels from a clean clone of ``2f01e68``
+     - ``make signoff``, 17 of 17 steps, release bars
+     - +15.2 / 0 (sign-off)
+     - +5.0
+     - 0
+     - 0; IR worst 2.03% at 1.25x
+     - 410.7 x 282.7 um
+     - :doc:`top_signoff`

@@ -82,11 +82,12 @@ registers, whose outputs are held only to the slice's minimum output delay of 0,
 no longer has. Flat hold stayed at +5.0 ps on that layout, but the budget had no basis, and was
 taken back.
 
-On the new layout
------------------
+On an intermediate layout
+-------------------------
 
-The layout built on these budgets (the release 1.2 candidate, ``make flat-timing`` on the working
-build) read, smallest over the four placements and three corners:
+A layout built on these budgets before the release's last changes to the top's ECO stage
+(``make flat-timing`` on the working build; that build is not kept) read, smallest over the four
+placements and three corners:
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +113,84 @@ build) read, smallest over the four placements and three corners:
      - 33.2
      - ``u_slice0``, fast
 
-Every budget holds with at least 8.2 ps to spare, and flat timing read hold at +5.0 ps at the fast
-corner and +16.6 ps at the slow one. The inputs driven by another slice arrived no earlier than
-48.4 ps (``cmt_fwd_in_*``) and 55.0 ps (``ret_*_in``) after the mean, and the scan inputs 6.3 ps.
+The inputs driven by another slice arrived no earlier than 48.4 ps (``cmt_fwd_in_*``) and 55.0 ps
+(``ret_*_in``) after the mean, and the scan inputs 6.3 ps.
+
+On the release layout
+---------------------
+
+The clean build of release 1.2 (commit ``2f01e68``, ``runs/top_signoff.rst``, section Release 1.2)
+wrote ``build/rob_top/flat/{slow,fast,typical}/slice_inputs.txt``. The smallest over the four
+placements, all at the fast corner (ps; read from those files with a one-line awk filter over the
+fifth column, grouped as in the table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Budget
+     - Earliest
+     - Where
+     - Held
+   * - ``arr_*``
+     - 16
+     - 24.7
+     - ``u_slice0`` ``arr_data[419]``
+     - yes
+   * - ``cmt_credit``
+     - 50
+     - 69.3
+     - ``u_slice3`` ``cmt_credit[1]``
+     - yes
+   * - ``rst_n``
+     - 59
+     - 40.4
+     - ``u_slice2`` (``u_slice0``: 52.8)
+     - no, 18.6 ps short
+   * - ``bist_start``
+     - 25
+     - 32.8
+     - ``u_slice2``
+     - yes
+   * - ``cmt_fwd_in_*``
+     - 0
+     - 54.9
+     - ``u_slice1`` ``cmt_fwd_in_data[7]``
+     - yes
+   * - ``ret_*_in``
+     - 0
+     - 56.8
+     - ``u_slice2`` ``ret_hold_in``
+     - yes
+   * - ``scan_in``
+     - 0
+     - -5.6
+     - ``u_slice2`` ``scan_in[7]`` (``scan_in[1]``: -5.4)
+     - no, 5.6 ps short
+   * - ``scan_ret``
+     - 0
+     - 48.0
+     - ``u_slice2`` ``scan_ret[0]``
+     - yes
+
+The minimum-delay paths through the two misses, reported at the fast corner on the same flat
+netlists and extraction as ``scripts/flat_timing.tcl`` reads them (``report_checks -path_delay min
+-through``, a scratch script, not committed):
+
+- ``u_slice2/rst_n``: from ``u_core_ctrl.slice_rst_n[1]`` (``SDFHx2_ASAP7_75t_SL``, clocked at
+  267.0 ps, 23.5 ps before ``u_slice2``'s mean of 290.5 ps) through one ``INVx2`` into the pin at
+  330.9 ps; the path goes on through the slice's reset inverters to ``u_commit.credits[0]``, with
+  hold met by 83.5 ps. ``u_slice0/rst_n`` has hold met by 94.5 ps.
+- ``u_slice2/scan_in[1]``: from the top's input port ``scan_in[9]``, whose minimum input delay of 0
+  counts from the top's reference register at 286.0 ps, 4.5 ps before ``u_slice2``'s mean, wired
+  straight to the slice pin; hold at ``u_entries.gen_entry[17].fields[63]`` is met by 35.3 ps.
+
+So no path fails, and flat timing met hold at +5.2 ps (fast), +22.5 ps (slow) and +13.2 ps
+(typical), but the slice's own sign-off reads the paths from ``rst_n`` up to 18.6 ps, and from the
+scan inputs up to 5.6 ps, later than the block delivers them. The 10 ps margin did not cover the
+top's move on ``rst_n``: release 1.1.1's top reached it no earlier than 69.1 ps, at least 28.7 ps
+later at ``u_slice2`` and 16.3 ps later at ``u_slice0``. Flat timing checks the
+hold slack of every path in the block, not the arrivals against the budgets, so the miss was found
+only by reading ``slice_inputs.txt``. Not done, and open: a check that fails when any input
+arrives before its budget, with the top's flow holding the budgets (or the two budgets drawn again
+with a margin that covers such moves, and the slice rebuilt on them).

@@ -122,3 +122,57 @@ Every recorded figure equals the third run's. The mutant check, which runs the t
 the slice's netlist in place, now catches 27 of 30 over all modules and 20 of 20 in control logic,
 against 26 and 19 before, and the slice's coverage is 320 of 320 lines and 110 of 110 branches,
 against 99.4% and 99.1% before (which lines were missed then was not recorded).
+
+Runs of release 1.2
+-------------------
+
+The slice of release 1.2 (``runs/slice_recovery.rst``) was run whole with ``--record`` on its
+working build. The first layout of the new flow failed one check::
+
+    FAIL  electrical   18 of 19 items passed, 379 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: arr_data[157]
+    SIGNOFF FAIL rob_slice (not signed off): 28 passed; failed: electrical
+
+``u_queue.input_data[157]`` hung on its port's net beside the pass-through buffer, with no delay
+cell in front of it, since its hold was met. The same run read hold at +4.89 ps at FF on
+``arr_data[349]`` to ``u_queue.input_data[349]``, under the +5 ps target, where the flow had read
++5.01 ps (``flow/eco.tcl``, hold tolerance). Both were fixed in the flow, and the rebuilt slice (the flow of commit ``fa2f36e``; the later ECO
+change of the top left the slice's database byte-equal) passed, first at 4 jobs beside a top run,
+then again at 12 jobs, with the goals of release 1.2 in its configuration, once its GDS had been
+streamed anew (870 s)::
+
+    PASS  slack        54 of 54 items passed, 125 s
+    PASS  exceptions   3 of 3 items passed, 866 s
+    PASS  sdc          29 of 29 items passed, 870 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The second run's figures went to ``runs/signoff.csv``; both runs' figures are equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1.1
+     - Release 1.2 working build
+   * - Setup slack, SS
+     - +25.0 ps
+     - +41.2 ps
+   * - Hold slack, FF / SS / TT
+     - +11.3 ps (worst)
+     - +5.7 / +14.1 / +9.2 ps
+   * - Placed cells, cell area
+     - 36,488, 6,604.7 um2
+     - 33,393, 6,344.3 um2
+   * - Power of the workload, typical corner
+     - 24.07 mW
+     - 23.77 mW
+   * - IR drop, VDD / VSS (limit 0.8%)
+     - 0.55% / 0.54%
+     - 0.55% / 0.54%
+   * - Port-register skew of ``clk``
+     -
+     - 11.1 ps
+
+The ``sdc`` check held the new minimum input delays to the ``[[timing.port]]`` entries of
+``signoff/rob_slice.toml``. The exception proofs took most of the run (866 s of 870 s at 12 jobs), as before.

@@ -582,3 +582,110 @@ figures (SLVT share of the top's own cells 7.7%, 3,469 of 45,145).
 
 CI (``.ci/run``) ran on another clean clone of ``298edfe`` at the same time and passed 8 of 8 steps
 in 563 s.
+
+Release 1.2 working build
+-------------------------
+
+The top was built again on the slice of release 1.2 (``runs/slice_recovery.rst``), with the flow's
+extraction now that of sign-off (``runs/extraction.rst``), and run whole with ``--record``. The
+first run, beside the slice's, failed two checks::
+
+    FAIL  electrical   18 of 19 items passed, 1060 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: cm_ready
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rob_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+The timing repairs had rebuilt two gates onto ``cm_ready``'s net past its port buffer; the ECO
+stage now puts a port buffer in front of such gates (one, here). The levels check wants the slice's
+own run to have judged the slice's GDS before the top's run starts. A second run of the rebuilt top
+passed every check but levels again, because the slice's GDS had been streamed anew (same DEF, a
+new time stamp in the GDS) after the slice's run; its power figure, which adds the slices' own
+runs only when levels passes, read 42.8 mW, the top's own logic alone. Neither run's record was
+kept. The slice was then run again on the GDS as it stands, and the top after it, with
+``--record``: SIGNOFF PASS rob_top, 30 checks passed, goals 7 of 7. The working build's reports
+were not kept (the machine was replaced before they were copied); the figures that the run wrote
+to ``runs/signoff.csv`` are these, and the clean build of the release commit (section Release 1.2)
+gives the verdict lines and the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1.1
+     - Release 1.2 working build
+   * - Setup slack, SS
+     - +25.8 ps
+     - +15.24 ps (``u_regs.ctrl_write``, ``reg_clk``, to ``u_core_ctrl.core_reset``)
+   * - Hold slack, worst corner
+     - +5.4 ps (FF)
+     - +5.03 ps (FF)
+   * - Cell area of the top's own cells
+     - 10,010.7 um2
+     - 9,946.3 um2
+   * - Power of the workload, typical corner, block
+     - 139.7 mW
+     - 137.9 mW
+   * - Timed endpoints
+     - 127,160
+     - 127,160
+   * - Wire length
+     - 879,198 um
+     - 861,658 um
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``2f01e68``. A clean clone of it beside the lock, with an empty build folder
+and an empty environment (``env -i PATH=... HOME=$(mktemp -d) TMPDIR=/tmp make signoff
+SIGNOFF_JOBS=12 THREADS=8``), passed every step in 4,115 s (69 minutes), on a machine that had
+been replaced since the working build, so nothing was reused::
+
+    PASS slice-gds (192 s)
+    PASS slice-check (6 s)
+    PASS slice-views (75 s)
+    PASS top-gds (398 s)
+    PASS flat-timing (38 s)
+    PASS gatesim (17 s)
+    PASS gatesim-bad (22 s)
+    PASS signoff-slice (767 s)
+    PASS signoff-top (2253 s)
+    PASS targets (133 s)
+    PASS targets-bad (23 s)
+    PASS handoff (55 s)
+    PASS handoff-bad (26 s)
+    PASS clock-skew (33 s)
+    PASS clock-skew-bad (0 s)
+    PASS ir-maps (17 s)
+    PASS ir-maps-bad (60 s)
+    17 passed, 0 failed
+
+The verdict lines of the two sign-off runs, both with ``--release`` and 12 jobs::
+
+    SIGNOFF PASS rob_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, antenna, faults
+
+The ``lock`` check ran at both levels and passed; ``record`` found the slice's 18 and the top's 17
+figures within their bounds of ``runs/signoff.csv``, which the working build's runs had written;
+``goals`` passed 6 of 6 at the slice and 9 of 9 at the top (the top's placed-cell and power goals
+judged here for the first time); ``levels`` passed, the top's run using the slice GDS that the
+slice's run had judged. ``signoff/pending`` held its one row of the project's own. Figures: slice
+setup +41.2 ps at SS and hold +5.7 ps at FF, 33,393 placed cells, 6,344.3 um2, 23.77 mW; top setup
++15.24 ps and hold +5.03 ps, 9,946.3 um2, block 137.88 mW, IR of the top grid 1.07% on each rail
+at 1x. Flat timing gave setup +15.1 ps at SS and hold +22.5 ps (SS), +5.2 ps (FF), +13.2 ps (TT),
+setup +177.4 ps at FF and +130.0 ps at TT. The gate-level scan flush and reset check passed (24 of
+24 chains and 24 of 24 outputs at the top, 12 of 12 and 52 of 52 in the slice) and caught their 4
+faulty copies; the hand-off passed its 19 checks, its timing models within -3.0 to +2.4 ps of the
+timing they were written from, and refused its 8 spoiled copies; the clock skew allowed is
+15.1 ps later (setup from ``reg_clk`` into ``u_core_ctrl.core_reset`` at SS) and 55.8 ps earlier
+(hold into ``u_core_ctrl.count_clear`` at FF); the IR maps give 2.03% at worst at 1.25 times the
+peak power (``u_slice0``, VDD), top grid 1.25% / 1.31%; ``make targets`` passed 29 figures, one
+more reported only (SLVT share 5.9% in the slice, 5.8% of the top's own cells, 5.9% in the block). The
+layout picture that ``make top-picture-doc`` drew from this build is byte-equal to
+``doc/images/rob_top.png``; the IR maps in ``doc/images`` are this build's.
+
+``slice_inputs.txt`` of this build's flat timing shows two of the slice's input budgets not
+delivered (``rst_n`` and ``u_slice2``'s scan inputs, ``runs/slice_input_budgets.rst``, On the
+release layout), with hold met on those paths.
+
+CI (``.ci/run``) ran on another clean clone of ``2f01e68`` at the same time and passed 8 of 8 steps
+in 676 s (the top's function checks 487 s, the slice's early check 462 s).
