@@ -80,7 +80,7 @@ ci-early-top: synth-top
 # sign-off of every level from the routed databases; each step runs, and the tally closes the log
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_STEPS = slice-gds slice-check slice-views top-gds flat-timing gatesim gatesim-bad signoff-slice signoff-top \
+SIGNOFF_STEPS = slice-gds slice-check slice-views top-gds flat-timing slice-budgets slice-budgets-bad gatesim gatesim-bad signoff-slice signoff-top \
   targets targets-bad handoff handoff-bad clock-skew clock-skew-bad ir-maps ir-maps-bad
 # The sign-off runs take the release bars, under which nothing may stand open.
 SIGNOFF_FLAGS ?= --release

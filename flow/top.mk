@@ -244,6 +244,34 @@ $(FLAT_DIR)/%.passed: $(FLAT_DIR)/%.digest
 	@cat $(@D)/$(notdir $*)/flat_summary.txt
 	@touch $@
 
+# Every input of every slice placement at or after its budget at every corner: the earliest arrival
+# that flat timing gives it against the minimum input delay of the slice's constraints
+# (scripts/slice_budgets.py). slice-budgets-bad shows the check failing on an arrival moved before its
+# budget and on constraints with a minimum input delay that it does not read.
+BUDGET_CORNERS = slow fast typical
+.PHONY: slice-budgets slice-budgets-bad
+slice-budgets: $(FLAT_DIR)/slice_budgets.txt
+
+$(FLAT_DIR)/slice_budgets.txt: scripts/slice_budgets.py $(SLICE_CONSTRAINTS) $(foreach corner,$(BUDGET_CORNERS),$(FLAT_DIR)/$(corner).passed)
+	$(PYTHON) scripts/slice_budgets.py --sdc $(SLICE_CONSTRAINTS) --report $@.next \
+	  --corners $(foreach corner,$(BUDGET_CORNERS),$(corner)=$(FLAT_DIR)/$(corner)/slice_inputs.txt)
+	@mv $@.next $@
+
+slice-budgets-bad: scripts/slice_budgets.py $(FLAT_DIR)/fast.passed
+	@mkdir -p $(FLAT_DIR)/bad
+	@awk 'NR == 2 { $$5 = -100 } { print }' $(FLAT_DIR)/fast/slice_inputs.txt > $(FLAT_DIR)/bad/fast_early.txt
+	@sed 's/^set input_budgets {/set_input_delay {*}$$core -min 3 [get_ports scan_in*]\n&/' $(SLICE_CONSTRAINTS) > $(FLAT_DIR)/bad/rob_slice.sdc
+	@caught=0; \
+	if $(PYTHON) scripts/slice_budgets.py --sdc $(SLICE_CONSTRAINTS) --report $(FLAT_DIR)/bad/early.txt \
+	    --corners fast=$(FLAT_DIR)/bad/fast_early.txt > $(FLAT_DIR)/bad/early.log 2>&1; then \
+	  echo "slice budgets bad: an arrival 100 ps before the mean passed"; \
+	else caught=$$((caught + 1)); tail -n 1 $(FLAT_DIR)/bad/early.log; fi; \
+	if $(PYTHON) scripts/slice_budgets.py --sdc $(FLAT_DIR)/bad/rob_slice.sdc --report $(FLAT_DIR)/bad/sdc.txt \
+	    --corners fast=$(FLAT_DIR)/fast/slice_inputs.txt > $(FLAT_DIR)/bad/sdc.log 2>&1; then \
+	  echo "slice budgets bad: constraints with an unread minimum input delay passed"; \
+	else caught=$$((caught + 1)); tail -n 1 $(FLAT_DIR)/bad/sdc.log; fi; \
+	echo "slice budgets bad: $$caught of 2 spoiled inputs caught"; [ $$caught -eq 2 ]
+
 # the window macros' logic columns, pin wires and paths, at placement and after routing
 # The report reads the databases as they stand and builds none of them.
 window-report:
