@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SLICE_BUILD = $(BUILD)/rob_slice
 SLICE_NETLIST ?= $(BUILD)/synth/rob_slice/synth.v
 SLICE_CONSTRAINTS = constraints/rob_slice.sdc
-SLICE_SETUP = flow/lib.tcl flow/rob_slice/setup.tcl
+SLICE_SETUP = flow/lib.tcl flow/spares.tcl flow/rob_slice/setup.tcl
 
 SLICE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 

@@ -1,6 +1,9 @@
 # the folder of the flow's scripts, for the helpers that run in a process of their own
 set ::flow_dir [file normalize [file dirname [info script]]]
 
+# spare cells: their insertion, and the check that every stage makes of them
+source [file join $::flow_dir spares.tcl]
+
 # every LEF read, in order, so that a second process can read the same library
 set ::lef_files {}
 proc read_physical {lef} {
@@ -149,6 +152,7 @@ proc report_stage {stage} {
     }
   }
   puts [format "$stage: %d cells of %.1f um2, taps and fill left out" $cells [standard_cell_area]]
+  check_spares $stage
 }
 
 # Gcells over capacity, from the router's list. The router writes the list only where it leaves

@@ -33,7 +33,7 @@ slice-views: $(SLICE_LIBS)
 
 # The views run on one thread whatever THREADS says, so their digest records one.
 $(SLICE_VIEWS)/views.digest: THREADS = 1
-$(SLICE_VIEWS)/views.digest: flow/slice_views.tcl flow/lib.tcl flow/extract.tcl $(SLICE_DB) $(SLICE_SDC)
+$(SLICE_VIEWS)/views.digest: flow/slice_views.tcl flow/lib.tcl flow/spares.tcl flow/extract.tcl $(SLICE_DB) $(SLICE_SDC)
 	$(call content_digest,$(SLICE_STAGE))
 
 $(SLICE_VIEWS)/rob_slice_%.lib: $(SLICE_VIEWS)/views.digest
@@ -47,7 +47,7 @@ $(SLICE_VIEWS)/rob_slice_%.spef: $(SLICE_VIEWS)/rob_slice_%.lib ;
 # floorplan
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 
-$(TOP_BUILD)/1_floorplan.digest: flow/lib.tcl flow/rob_top/setup.tcl flow/rob_top/floorplan.tcl flow/scan_swap.tcl $(TOP_NETLIST) \
+$(TOP_BUILD)/1_floorplan.digest: flow/lib.tcl flow/spares.tcl flow/rob_top/setup.tcl flow/rob_top/floorplan.tcl flow/scan_swap.tcl $(TOP_NETLIST) \
   $(TOP_SDC) $(SLICE_LEF) $(SLICE_VIEWS)/rob_slice_slow.lib
 	$(call content_digest)
 
@@ -58,7 +58,7 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.digest
 # placement
 top-place: $(TOP_BUILD)/2_place.odb
 
-$(TOP_BUILD)/2_place.digest: flow/lib.tcl flow/rob_top/setup.tcl flow/rob_top/place.tcl flow/rob_top/scan.tcl $(TOP_BUILD)/1_floorplan.odb \
+$(TOP_BUILD)/2_place.digest: flow/lib.tcl flow/spares.tcl flow/rob_top/setup.tcl flow/rob_top/place.tcl flow/rob_top/scan.tcl $(TOP_BUILD)/1_floorplan.odb \
   $(TOP_SDC) $(SLICE_LEF) $(SLICE_VIEWS)/rob_slice_slow.lib
 	$(call content_digest)
 
@@ -91,7 +91,7 @@ endef
 # clock tree
 top-cts: $(TOP_BUILD)/3_cts.odb
 
-$(TOP_BUILD)/3_cts.digest: flow/lib.tcl flow/rob_top/setup.tcl flow/rob_top/clock.tcl flow/scan_leaves.tcl \
+$(TOP_BUILD)/3_cts.digest: flow/lib.tcl flow/spares.tcl flow/rob_top/setup.tcl flow/rob_top/clock.tcl flow/scan_leaves.tcl \
   $(TOP_BUILD)/2_place.odb \
   $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIBS)
 	$(call content_digest)
@@ -105,7 +105,7 @@ $(TOP_BUILD)/3_cts.def: $(TOP_BUILD)/3_cts.odb ;
 # global route
 top-global-route: $(TOP_BUILD)/4_global_route.odb
 
-$(TOP_BUILD)/4_global_route.digest: flow/lib.tcl flow/rob_top/setup.tcl flow/rob_top/global_route.tcl \
+$(TOP_BUILD)/4_global_route.digest: flow/lib.tcl flow/spares.tcl flow/rob_top/setup.tcl flow/rob_top/global_route.tcl \
   $(TOP_BUILD)/3_cts.odb $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIBS)
 	$(call content_digest)
 
@@ -119,7 +119,7 @@ $(TOP_BUILD)/4_global_route.def: $(TOP_BUILD)/4_global_route.odb ;
 # detailed route
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/5_route.digest: flow/lib.tcl flow/extract.tcl flow/rob_top/setup.tcl flow/rob_top/route.tcl $(TOP_BUILD)/4_global_route.odb \
+$(TOP_BUILD)/5_route.digest: flow/lib.tcl flow/spares.tcl flow/extract.tcl flow/rob_top/setup.tcl flow/rob_top/route.tcl $(TOP_BUILD)/4_global_route.odb \
   $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIBS)
 	$(call content_digest)
 
@@ -134,7 +134,7 @@ $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb ;
 # ECO on the routed design: buffers in front of inputs past their slew limit on extracted wires
 top-eco: $(TOP_BUILD)/5_eco.odb
 
-$(TOP_BUILD)/5_eco.digest: flow/lib.tcl flow/rob_top/setup.tcl flow/rob_top/eco.tcl flow/eco.tcl flow/extract.tcl $(TOP_BUILD)/5_route.odb \
+$(TOP_BUILD)/5_eco.digest: flow/lib.tcl flow/spares.tcl flow/rob_top/setup.tcl flow/rob_top/eco.tcl flow/eco.tcl flow/extract.tcl $(TOP_BUILD)/5_route.odb \
   $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIBS)
 	$(call content_digest)
 
@@ -149,7 +149,7 @@ $(TOP_BUILD)/5_eco.def: $(TOP_BUILD)/5_eco.odb ;
 # fill, supplies, the final database and timing on extracted wires
 top-final: $(TOP_BUILD)/final.odb
 
-$(TOP_BUILD)/final.digest: flow/lib.tcl flow/extract.tcl flow/rob_top/setup.tcl flow/rob_top/final.tcl $(TOP_BUILD)/5_eco.odb \
+$(TOP_BUILD)/final.digest: flow/lib.tcl flow/spares.tcl flow/extract.tcl flow/rob_top/setup.tcl flow/rob_top/final.tcl $(TOP_BUILD)/5_eco.odb \
   $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIBS)
 	$(call content_digest)
 

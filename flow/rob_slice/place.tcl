@@ -8,6 +8,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # a first placement by wire length gives the scan order
 global_placement -density $place_density -random_seed $place_seed
+# spare groups, fixed on their pattern before the scan order is drawn, so that their flops join the chains
+insert_spares
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
 
 # timing-driven placement of the stitched netlist

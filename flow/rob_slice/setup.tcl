@@ -78,6 +78,21 @@ set scan_cells {
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_fanout 24
 
+# spare cells (flow/spares.tcl; doc/floorplan.rst, section Spare cells)
+# A group serves a change of a few gates in the decide, queue or commit logic: two each of NAND2,
+# NOR2 and inverters, an AOI21/OAI21 pair, an XOR2 for the compare and count logic, a BUFx4f to drive
+# a wire across the slice, the design's scan flop, and a tie cell for the inputs. RVT like the
+# logic, the buffer LVT like the repair buffers; no SLVT.
+set spare_group {
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
+  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx4f_ASAP7_75t_L SDFHx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+}
+set spare_pitch 16
+set spare_dense_pitch 10
+set spare_regions {{u_decide.*} {u_queue.*} {u_commit.*}}
+set spare_keep_out {group:compare}
+set spare_reach 4
+
 # placement
 set place_seed 1
 set place_density 0.62

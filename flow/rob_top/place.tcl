@@ -38,6 +38,8 @@ puts "row channel: soft placement blockage [microns $array_west] [microns $chann
 
 # a first placement by wire length gives the scan order
 global_placement -density $place_density -random_seed $place_seed
+# spare groups, fixed on their pattern before the scan order is drawn, so that their flops join the chains
+insert_spares
 source [file join [file dirname [info script]] scan.tcl]
 
 # timing-driven placement of the stitched netlist at the slow corner against the slices' views
@@ -56,7 +58,7 @@ proc share_tie_cells {fanout span} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match TIE* [$master getName]]} {
+    if {![string match TIE* [$master getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}] 0]

@@ -84,6 +84,22 @@ set scan_cells {
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_fanout 24
 
+# spare cells (flow/spares.tcl; doc/floorplan_top.rst, section Spare cells)
+# Four groups within reach serve a change of about 40 gates and four flops in one region: two each of
+# NAND2, NOR2 and inverters, an AOI21/OAI21 pair, an AO22 as a multiplexer with one inverter, an
+# XOR2, a BUFx4f to drive a wire across the region, the design's scan flop, and a tie cell of each
+# value. RVT like the logic, the buffer LVT like the repair buffers; no SLVT.
+set spare_group {
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
+  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx4f_ASAP7_75t_L SDFHx1_ASAP7_75t_R
+  TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R
+}
+set spare_pitch 30
+set spare_dense_pitch 15
+set spare_regions {{u_regs.*} {u_core_ctrl.*} {u_admit.* u_ingress.*} {u_counters.*}}
+set spare_keep_out {}
+set spare_reach 4
+
 # placement
 set place_seed 1
 set place_density 0.60
