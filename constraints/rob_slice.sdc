@@ -59,30 +59,27 @@ set outside [expr {0.5 * $period}]
 set_input_delay {*}$core -max $outside [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 
-# Minimum input delays: budgets drawn from the earliest arrival that the top delivers.
-# In the block these inputs are driven by registers of the top on the same balanced tree (the
-# steering register for arr_*, the merge's credit register for cmt_credit, the core control for
-# rst_n and bist_start), directly into a west slice and through that slice's pass-through into its
-# east neighbour, so the earliest data reach the pin well after the slice registers' mean clock
-# arrival. Flat timing of release 1.1.1's routed block (make flat-timing, slice_inputs.txt) gives
-# each input of each of the four placements its earliest arrival against the mean clock arrival at
-# that slice's own registers; the smallest over the four placements and the three corners, all at
-# the fast corner (runs/slice_input_budgets.rst):
-#   arr_*        26.3 ps (u_slice2 arr_line[21])     cmt_credit   60.1 ps (u_slice3 cmt_credit[1])
-#   rst_n        69.1 ps (u_slice0)                  bist_start   35.9 ps (u_slice0)
-# Each budget is that arrival less a margin of 10 ps, rounded down to a whole ps: the top is placed
-# and routed again on each new slice, so an input's earliest arrival moves with the top's layout.
-# The top's hold repair times the slices' views, whose hold checks follow from these budgets, and
-# flat timing of the block at every corner is the check that the top delivers them.
-# The other inputs keep 0. cmt_fwd_in_* and ret_*_in come from a neighbour slice's own registers,
-# whose outputs are held only to their own minimum output delay of 0. The scan inputs are timed in
-# two placements only in operation, the earliest 8.2 ps after the mean. scan_en and test_mode are
-# constant in every mode.
+# Minimum input delays: budgets that the top must deliver (runs/slice_input_budgets.rst).
+# A budget is what the slice needs: an input gets one only where its own path from the pin would
+# otherwise take hold cells, which its hold slack from the pin with a minimum input delay of 0 shows.
+# On release 1.2's routed slice, with 0 at every input, that slack was at the fast (slow) corner:
+#   arr_*       -7.1 (-4.3) ps at u_queue.input_data[49] (the held inputs' delay cells included)
+#   cmt_credit +17.4 (+43.4)   rst_n +30.6 (+56.7)   bist_start +18.2 (+41.1)   scan_in +14.6 (+17.5)
+# so only the arrival inputs need a budget. They keep 16 ps, which sizes the delay cells of their held
+# nets (held_input_patterns in flow/rob_slice/setup.tcl); the top's steering register reaches them
+# through the port buffers and pass-throughs no earlier than 24.7 ps after the mean in release 1.2.
+# Every other input gets the default of 0. Release 1.2 set 50 ps on cmt_credit, 59 on rst_n and 25
+# on bist_start, drawn from one layout's arrivals less 10 ps: margin moved into the top for nothing,
+# and its top reached rst_n of u_slice2 at 40.4 ps, and u_slice2's scan inputs 5.6 ps before the mean.
+# The top delivers every budget, the default of 0 included, by its own hold repair at the slice pins:
+# the slice's timing views carry each input's budget as a floor on its hold check against clk
+# (scripts/view_budgets.py, run by make after flow/slice_views.tcl), since the view that the tool writes
+# holds the slice's own paths alone (release 1.2's fast view asked rst_n for no more than 67.3 ps
+# before the mean, and scan_in[1] 72.6 ps before it). make slice-budgets compares the earliest arrival
+# of every input of the four placements at every corner, from flat timing, with these budgets.
+# scan_en and test_mode are constant in every mode; their default of 0 is carried too.
 set input_budgets {
   arr_*       16
-  cmt_credit* 50
-  rst_n       59
-  bist_start  25
 }
 foreach {pattern budget} $input_budgets {
   set_input_delay {*}$core -min $budget [get_ports $pattern -filter "direction == input"]

@@ -51,6 +51,30 @@ if {$stage eq "routed"} {
 # Each corner is written in a session of its own. With several corners loaded, every view takes the
 # slow corner's clock-to-output, which hides hold misses at the top.
 write_timing_model -library_name rob_slice_$corner -cell_name rob_slice $view_dir/rob_slice_$corner.lib
+
+# The slice's input budgets, for scripts/view_budgets.py: each input's minimum input delay as the
+# constraints set it (0 for every input, then the pairs of input_budgets in order), and this corner's
+# mean clock arrival at the slice's registers, from which those delays count. The view above holds
+# no budget: its hold checks follow from the slice's paths alone.
+if {![info exists ::input_budgets]} {
+  error "slice views: the constraints set no input_budgets"
+}
+set budget_of [dict create]
+foreach port [all_inputs -no_clocks] {
+  dict set budget_of [get_full_name $port] 0
+}
+foreach {pattern budget} $::input_budgets {
+  foreach port [get_ports $pattern -filter "direction == input"] {
+    dict set budget_of [get_full_name $port] $budget
+  }
+}
+set budgets_out [open $view_dir/rob_slice_${corner}_budgets.txt w]
+puts $budgets_out "# input min_input_delay_ps mean_clock_arrival_ps (corner $corner)"
+set mean [mean_clock_arrival clk]
+dict for {port budget} $budget_of {
+  puts $budgets_out [format "%s %s %.2f" $port $budget $mean]
+}
+close $budgets_out
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/rob_slice.lef
   set physical_cells {}

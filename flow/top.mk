@@ -33,13 +33,15 @@ slice-views: $(SLICE_LIBS)
 
 # The views run on one thread whatever THREADS says, so their digest records one.
 $(SLICE_VIEWS)/views.digest: THREADS = 1
-$(SLICE_VIEWS)/views.digest: flow/slice_views.tcl flow/lib.tcl flow/spares.tcl flow/extract.tcl $(SLICE_DB) $(SLICE_SDC)
+$(SLICE_VIEWS)/views.digest: flow/slice_views.tcl flow/lib.tcl flow/spares.tcl flow/extract.tcl scripts/view_budgets.py $(SLICE_DB) $(SLICE_SDC)
 	$(call content_digest,$(SLICE_STAGE))
 
 $(SLICE_VIEWS)/rob_slice_%.lib: $(SLICE_VIEWS)/views.digest
 	PLATFORM_DIR=$(TOP_PLATFORM) VIEW_CORNER=$* VIEW_STAGE=$(SLICE_STAGE) VIEW_DIR=$(SLICE_VIEWS) \
 	  SLICE_DB=$(SLICE_DB) SLICE_SDC=$(SLICE_SDC) SIGNOFF_MODE=func \
 	  $(call slice_view,flow/slice_views.tcl,$(SLICE_VIEWS)/rob_slice_$*.log)
+	$(PYTHON) scripts/view_budgets.py --lib $@ --budgets $(SLICE_VIEWS)/rob_slice_$*_budgets.txt \
+	  --report $(SLICE_VIEWS)/rob_slice_$*_budgets_report.txt
 
 $(SLICE_LEF) $(SLICE_VIEWS)/rob_slice.v: $(SLICE_VIEWS)/rob_slice_slow.lib ;
 $(SLICE_VIEWS)/rob_slice_%.spef: $(SLICE_VIEWS)/rob_slice_%.lib ;
