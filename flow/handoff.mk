@@ -23,13 +23,18 @@ HANDOFF_INPUTS = $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/fina
     $(FLAT_DIR)/$(corner)/flat_summary.txt)
 
 HANDOFF_TOP_VIEWS = rob_top.gds rob_top.lef $(foreach corner,$(HANDOFF_CORNERS),rob_top_$(corner).lib) rob_top.v \
-  rob_top_flat.v rob_top.spef $(foreach mode,$(HANDOFF_MODES),rob_top_$(mode).sdc)
+  rob_top_flat.v rob_top.spef $(foreach mode,$(HANDOFF_MODES),rob_top_$(mode).sdc) rob_top_spares.tsv
 HANDOFF_SLICE_VIEWS = rob_slice.gds rob_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rob_slice_$(corner).lib) \
-  rob_slice.v rob_slice.spef
+  rob_slice.v rob_slice.spef rob_slice_spares.tsv
 HANDOFF_CHECK_NAMES = lef_rob_top lef_rob_slice gds_rob_top gds_rob_slice spef_rob_top spef_rob_slice \
   netlist_rob_top netlist_rob_top_module netlist_rob_top_flat netlist_rob_slice \
   $(foreach corner,$(HANDOFF_CORNERS),liberty_rob_top_$(corner) liberty_rob_slice_$(corner)) \
-  $(foreach mode,$(HANDOFF_MODES),sdc_$(mode))
+  $(foreach mode,$(HANDOFF_MODES),sdc_$(mode)) spares_rob_slice spares_rob_top
+
+# masters of each level's DEF, for the spare lists
+HANDOFF_KIT_LEFS = $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDOFF_SLICE_MASTERS = --lef $(HANDOFF_KIT_LEFS) $(TOP_PLATFORM)/lef/fakeram7_64x256.lef
+HANDOFF_TOP_MASTERS = --lef $(HANDOFF_KIT_LEFS) $(TOP_PLATFORM)/lef/fakeram7_2048x39.lef $(SLICE_LEF)
 
 .PHONY: handoff handoff-inputs handoff-views handoff-checks handoff-bad
 
@@ -61,6 +66,9 @@ handoff:
 	    'rob_slice/rob_slice\.lef=flow/handoff.mk, a copy of $(SLICE_LEF) (flow/slice_views.tcl)' \
 	    'rob_slice/rob_slice_[a-z]+\.lib=flow/handoff.mk, a copy of the view of that name in $(SLICE_VIEWS) (flow/slice_views.tcl)' \
 	    'rob_slice/rob_slice\.spef=flow/handoff.mk, a copy of $(SLICE_VIEWS)/rob_slice_slow.spef (flow/slice_views.tcl)' \
+	    'rob_top/rob_top_spares\.tsv=scripts/spares.py, from $(TOP_BUILD)/final.def' \
+	    'rob_slice/rob_slice_spares\.tsv=scripts/spares.py, from $(SLICE_BUILD)/final.def' \
+	    'checks/spares_.*=scripts/spares.py' \
 	    'checks/.*=scripts/handoff_check.py' \
 	  || failed=$$((failed + 1)); \
 	echo "handoff: views in $(HANDOFF_DIR), checks in $(HANDOFF_CHECKS), $$(( $$(date +%s) - start )) s"; \
@@ -143,6 +151,13 @@ $(HANDOFF_SLICE)/rob_slice_%.lib: handoff-inputs
 $(HANDOFF_SLICE)/rob_slice.v: handoff-inputs
 	cp $(SLICE_BUILD)/final.v $@
 
+# spare cells of each level, one row a cell
+$(HANDOFF_TOP)/rob_top_spares.tsv: handoff-inputs scripts/spares.py
+	$(PYTHON) scripts/spares.py list --def $(TOP_BUILD)/final.def $(HANDOFF_TOP_MASTERS) --out $@
+
+$(HANDOFF_SLICE)/rob_slice_spares.tsv: handoff-inputs scripts/spares.py
+	$(PYTHON) scripts/spares.py list --def $(SLICE_BUILD)/final.def $(HANDOFF_SLICE_MASTERS) --out $@
+
 # The kit has one set of extraction rules, so the three corners' extractions are the same file but
 # for the numbering of inner nodes, which its check confirms.
 $(HANDOFF_SLICE)/rob_slice.spef: handoff-inputs
@@ -194,6 +209,14 @@ $(HANDOFF_CHECKS)/liberty_rob_top_%.txt: $(HANDOFF_TOP)/rob_top_%.lib $(HANDOFF_
 $(HANDOFF_CHECKS)/liberty_rob_slice_%.txt: $(HANDOFF_SLICE)/rob_slice_%.lib $(HANDOFF_WORK)/rob_slice_%_ports.tsv
 	$(PYTHON) scripts/handoff_check.py --report $@ liberty --lib $< --cell rob_slice --ports $(word 2,$^) \
 	  --sdc $(SLICE_SDC) --def $(SLICE_BUILD)/final.def --tolerance $(HANDOFF_TOLERANCE)
+
+$(HANDOFF_CHECKS)/spares_rob_top.txt: $(HANDOFF_TOP)/rob_top_spares.tsv
+	$(PYTHON) scripts/spares.py --report $@ check --def $(TOP_BUILD)/final.def $(HANDOFF_TOP_MASTERS) --list $< \
+	  --clock-ports clk reg_clk
+
+$(HANDOFF_CHECKS)/spares_rob_slice.txt: $(HANDOFF_SLICE)/rob_slice_spares.tsv
+	$(PYTHON) scripts/spares.py --report $@ check --def $(SLICE_BUILD)/final.def $(HANDOFF_SLICE_MASTERS) --list $< \
+	  --clock-ports clk
 
 # each netlist linked with no black box, the top's own module against the slice's abstract
 handoff_link = PLATFORM_DIR=$(TOP_PLATFORM) HANDOFF_NETLIST=$(1) HANDOFF_DESIGN=$(2) HANDOFF_SUMMARY=$(3) \
@@ -249,6 +272,13 @@ define handoff_refused
 	  && echo "handoff-bad: $(1) refused" || { echo "handoff-bad: $(1) was not refused"; exit 1; }
 endef
 
+# The spare check of a spoiled slice DEF runs against a list written from that copy, so that the
+# fault put in is the one left to find.
+handoff_spare_check = $(PYTHON) scripts/spares.py list --def $(HANDOFF_BAD)/$(1).def $(HANDOFF_SLICE_MASTERS) \
+  --out $(HANDOFF_BAD)/$(1).tsv > /dev/null; $(PYTHON) scripts/spares.py --report $(HANDOFF_BAD)/$(1).txt check \
+  --def $(HANDOFF_BAD)/$(1).def $(HANDOFF_SLICE_MASTERS) --list $(HANDOFF_BAD)/$(1).tsv --clock-ports clk > /dev/null; \
+  echo "exit $$?" >> $(HANDOFF_BAD)/$(1).txt
+
 handoff-bad: THREADS = 1
 handoff-bad:
 	@for file in $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_VIEWS)) $(addprefix $(HANDOFF_SLICE)/,$(HANDOFF_SLICE_VIEWS)) \
@@ -272,6 +302,15 @@ handoff-bad:
 	  --name 'nack_valid'
 	$(PYTHON) scripts/handoff_spoil.py sdc-drop-line $(HANDOFF_TOP)/rob_top_func.sdc $(HANDOFF_BAD)/dropped_delay.sdc \
 	  --name 'set_output_delay 427.0000 .* -max .*\[get_ports \{cm_valid\}\]'
+	$(PYTHON) scripts/spares.py spoil gate-input --def $(SLICE_BUILD)/final.def $(HANDOFF_SLICE_MASTERS) \
+	  --out $(HANDOFF_BAD)/spare_input.def
+	$(PYTHON) scripts/spares.py spoil gate-output --def $(SLICE_BUILD)/final.def $(HANDOFF_SLICE_MASTERS) \
+	  --out $(HANDOFF_BAD)/spare_output.def
+	$(PYTHON) scripts/spares.py spoil flop-d --def $(SLICE_BUILD)/final.def $(HANDOFF_SLICE_MASTERS) \
+	  --out $(HANDOFF_BAD)/spare_data.def
+	$(PYTHON) scripts/spares.py spoil flop-off-chain --def $(SLICE_BUILD)/final.def $(HANDOFF_SLICE_MASTERS) \
+	  --out $(HANDOFF_BAD)/spare_chain.def
+	$(PYTHON) scripts/spares.py spoil list-row --list $(HANDOFF_SLICE)/rob_slice_spares.tsv --out $(HANDOFF_BAD)/spare_row.tsv
 
 # each check on its spoiled copy
 	-$(PYTHON) scripts/handoff_check.py --report $(HANDOFF_BAD)/moved_pin.txt lef --lef $(HANDOFF_BAD)/moved_pin.lef \
@@ -302,6 +341,13 @@ handoff-bad:
 	-$(PYTHON) scripts/handoff_check.py --report $(HANDOFF_BAD)/dropped_delay.txt sdc --sdc $(HANDOFF_BAD)/dropped_delay.sdc \
 	  --written $(HANDOFF_WORK)/sdc_func_written.tsv --read-back $(HANDOFF_BAD)/sdc_dropped_delay.tsv > /dev/null; \
 	  echo "exit $$?" >> $(HANDOFF_BAD)/dropped_delay.txt
+	-$(call handoff_spare_check,spare_input)
+	-$(call handoff_spare_check,spare_output)
+	-$(call handoff_spare_check,spare_data)
+	-$(call handoff_spare_check,spare_chain)
+	-$(PYTHON) scripts/spares.py --report $(HANDOFF_BAD)/spare_row.txt check --def $(SLICE_BUILD)/final.def \
+	  $(HANDOFF_SLICE_MASTERS) --list $(HANDOFF_BAD)/spare_row.tsv --clock-ports clk > /dev/null; \
+	  echo "exit $$?" >> $(HANDOFF_BAD)/spare_row.txt
 
 # every one refused, for the fault put in
 	@grep -h 'FAIL' $(HANDOFF_BAD)/*.txt | head -n 20
@@ -315,4 +361,9 @@ handoff-bad:
 	$(call handoff_refused,dropped_label,FAIL: port arr_valid\[0\] has no label)
 	$(call handoff_refused,dropped_port,FAIL: port nack_valid of the DEF is not in the SPEF)
 	$(call handoff_refused,dropped_delay,FAIL: cm_valid setup: .* written)
+	$(call handoff_refused,spare_input,FAIL: gate spare_g.* input .* which no tie cell drives)
+	$(call handoff_refused,spare_output,FAIL: gate spare_g.* output .* drives )
+	$(call handoff_refused,spare_data,FAIL: flop spare_g.* D is on .* which no tie cell drives)
+	$(call handoff_refused,spare_chain,FAIL: flop spare_g.* is on no scan chain)
+	$(call handoff_refused,spare_row,FAIL: spare spare_g.* of the DEF is not in the list)
 	@echo "handoff-bad: every check refused its faulty copy"

@@ -13,6 +13,7 @@ REGISTER_MASTER = re.compile(r"^(DFF|SDF)")
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 NUMBERED = re.compile(r"^([A-Za-z_]+?)(\d+)$")
+SPARE = re.compile(r"^spare_g\d+_[a-z]+\d*_\d+$")
 
 # classes in report order: name, rule
 CLASSES = [
@@ -20,6 +21,7 @@ CLASSES = [
     ("synthesized cells", "name found in the synthesized netlist"),
     ("taps and end caps", "master TAPCELL_* (TAP_*, PHY_EDGE_ROW_*)"),
     ("fillers", "master FILLER* or DECAP*"),
+    ("spare cells", "name spare_g<n>_<kind>_<k> (flow/spares.tcl)"),
     ("port buffers", "name input<n> or output<n> (buffer_ports), port_buffer<n> (buffer_input_gates), "
                      "<port>_pass (buffer of a forwarded output)"),
     ("output repeaters", "name repeater<n>"),
@@ -271,6 +273,8 @@ def classify(stage, synthesized, first_port_buffer):
         prefix, index = (numbered.group(1), int(numbered.group(2))) if numbered else (None, None)
         if not KIT_CELL.search(master):
             kind = "macros"
+        elif SPARE.match(inst):
+            kind = "spare cells"
         elif inst in synthesized:
             kind = "synthesized cells"
         elif master.startswith("TAPCELL"):
@@ -512,13 +516,16 @@ def main():
     print(f"\nCells by cause and stage, level {module}\n")
     rows = []
     for name in CLASS_NAMES:
-        if name == "unclassified" or any(counts[column][name] for column in columns):
+        if name in ("unclassified", "spare cells") or any(counts[column][name] for column in columns):
             rows.append([name] + [counts[column][name] for column in columns]
                         + [counts[last][name] - counts["synthesis"][name]])
-    rows.append(["all instances"] + [totals[column] for column in columns] + [totals[last] - totals["synthesis"]])
     placed = {column: totals[column] - sum(counts[column][name] for name in NOT_PLACED_CELLS) for column in columns}
-    rows.append(["placed cells (no macros, taps, fill)"] + [placed[column] for column in columns]
-                + [placed[last] - placed["synthesis"]])
+    without = {column: totals[column] - counts[column]["spare cells"] for column in columns}
+    placed_without = {column: placed[column] - counts[column]["spare cells"] for column in columns}
+    for name, figures in (("all instances", totals), ("all instances without spares", without),
+                          ("placed cells (no macros, taps, fill)", placed),
+                          ("placed cells without spares", placed_without)):
+        rows.append([name] + [figures[column] for column in columns] + [figures[last] - figures["synthesis"]])
     print(table(rows, ["class"] + columns + ["growth"]))
 
     print("\nChange from the stage before\n")
@@ -559,7 +566,8 @@ def main():
                        "netlist": args.netlist, "stage_dir": args.stage_dir, "level": module,
                        "rules": dict(CLASSES),
                        "counts": {column: dict(counts[column]) for column in columns},
-                       "totals": totals, "placed_cells": placed,
+                       "totals": totals, "placed_cells": placed, "totals_without_spares": without,
+                       "placed_cells_without_spares": placed_without,
                        "regions": {f"{kind} / {place}": cells for (kind, place), cells in (regions or {}).items()},
                        "hold_sources": {f"{source} / {ending}": cells for (source, ending), cells in holds.items()},
                        "repair_sources": {f"{source} / {ending}": cells for (source, ending), cells in repairs.items()}},
