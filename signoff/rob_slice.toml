@@ -83,10 +83,11 @@ input_pct = [0.0, 50.0]
 committed = "signoff/rob_slice.sources.toml"
 built = "build/rob_top/slice_power_sources.toml"
 
-# Targets of release 1.2 that the slice's sign-off measures (doc/release_notes.rst, release 1.2):
-# setup at least +25 ps (release 1.0's) and hold not below +5 ps over the corners, at most 34,000
-# placed cells, and neither cell area nor the power of the peak workload above release 1.1.1's
-# 6,604.7 um2 and 24.07 mW.
+# Targets of release 1.3 that the slice's sign-off measures (doc/release_notes.rst, release 1.3):
+# setup at least +25 ps and hold not below +5 ps over the corners, at most 34,000 placed cells
+# without the spares, and neither cell area nor the power of the peak workload above release
+# 1.1.1's 6,604.7 um2 and 24.07 mW. placed_cells counts the 804 spare cells too (67 groups of 12,
+# flow/rob_slice/setup.tcl), so its bound is 34,000 + 804.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.025
@@ -97,7 +98,7 @@ min = 0.005
 
 [[goal]]
 figure = "placed_cells"
-max = 34000
+max = 34804
 
 [[goal]]
 figure = "cell_area_um2"
