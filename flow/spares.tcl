@@ -19,6 +19,8 @@
 #   spare_keep_out     instance-name patterns, or group:NAME for a group's cells, whose 80% box takes
 #                      no group (the slice's compare logic)
 #   spare_reach        um that a group may move off its point to find room in a row
+#   spare_fill_distance  um from any register to a whole group, beyond which a group is added
+#   spare_fill_reach   um that such a group may stand off its register
 
 # the function of a master as a short name: NAND2x1_ASAP7_75t_R -> nand2
 proc spare_kind {master_name} {
@@ -83,7 +85,8 @@ proc spare_grid {box pitch} {
 }
 
 # The groups' points: the regular pattern over the core, and inside the regions' boxes the dense one
-# in its place, both on lattices of the core. Returns {x y dense} triples in dbu.
+# in its place, both on lattices of the core. Returns {x y region} triples in dbu, region -1 on
+# the regular lattice.
 proc spare_points {} {
   set core [[ord::get_db_block] getCoreArea]
   set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
@@ -100,15 +103,17 @@ proc spare_points {} {
       }
     }
     if {!$in_region} {
-      lappend points [list {*}$point 0]
+      lappend points [list {*}$point -1]
     }
   }
   foreach point [spare_grid $core_box [dbu $::spare_dense_pitch]] {
+    set region 0
     foreach box $boxes {
       if {[spare_inside {*}$point $box]} {
-        lappend points [list {*}$point 1]
+        lappend points [list {*}$point $region]
         break
       }
+      incr region
     }
   }
   set keep_out {}
@@ -200,7 +205,7 @@ proc spare_slot {row intervals x width reach} {
   return $best
 }
 
-# clock ports and locations of the placed scan flops, for the nearest register's clock
+# clock ports, locations and names of the placed scan flops
 proc spare_register_clocks {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -211,7 +216,7 @@ proc spare_register_clocks {} {
     set port [spare_clock_port [$inst findITerm CLK]]
     if {$port ne ""} {
       set box [$inst getBBox]
-      lappend found [list [$box xCenter] [$box yCenter] $port]
+      lappend found [list [$box xCenter] [$box yCenter] $port [$inst getName]]
     }
   }
   return $found
@@ -245,126 +250,225 @@ proc spare_clock_port {iterm} {
   return {}
 }
 
+# the free place nearest to a point for a whole group, as {row start}, or {} within reach
+proc spare_find_slot {x y reach} {
+  set nearest 0
+  set index 0
+  foreach level $::spare_levels {
+    if {abs($level + $::spare_row_height / 2 - $y) < abs([lindex $::spare_levels $nearest] + $::spare_row_height / 2 - $y)} {
+      set nearest $index
+    }
+    incr index
+  }
+  set slot {}
+  for {set step 0} {$step * $::spare_row_height <= $reach && $slot eq ""} {incr step} {
+    foreach index [lsort -unique -integer [list [expr {$nearest - $step}] [expr {$nearest + $step}]]] {
+      if {$index < 0 || $index >= [llength $::spare_levels]} {
+        continue
+      }
+      set level [lindex $::spare_levels $index]
+      set intervals [expr {[dict exists $::spare_obstacles $level] ? [dict get $::spare_obstacles $level] : {}}]
+      foreach row [dict get $::spare_rows_at $level] {
+        set start [spare_slot $row $intervals $x $::spare_width $reach]
+        if {$start ne "" && ($slot eq "" || abs($start + $::spare_width / 2 - $x) < abs([lindex $slot 1] + $::spare_width / 2 - $x))} {
+          set slot [list $row $start]
+        }
+      }
+    }
+  }
+  return $slot
+}
+
+# one group at a free place, its flop on the given clock port; returns the group's centre
+proc spare_build_group {slot clock_port} {
+  set block [ord::get_db_block]
+  lassign $slot row start
+  set row_low [[$row getBBox] yMin]
+  dict lappend ::spare_obstacles $row_low [list $start [expr {$start + $::spare_width}]]
+  set group [format "spare_g%03d" $::spare_groups]
+  incr ::spare_groups
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  set scan_en_net [[$block findBTerm scan_en] getNet]
+
+  set tie_net {}
+  set count [dict create]
+  set cells {}
+  set left $start
+  foreach master $::spare_masters {
+    set kind [spare_kind [$master getName]]
+    dict incr count $kind
+    set inst [odb::dbInst_create $block $master ${group}_${kind}_[dict get $count $kind]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left $row_low
+    $inst setPlacementStatus FIRM
+    incr left [$master getWidth]
+    lappend cells $inst
+    if {$kind eq "tielo"} {
+      set tie_net [odb::dbNet_create $block ${group}_lo]
+      [$inst findITerm [spare_output $master]] connect $tie_net
+    }
+  }
+  if {$tie_net eq ""} {
+    error "spares: the group has no TIELO cell"
+  }
+  foreach inst $cells {
+    set kind [spare_kind [[$inst getMaster] getName]]
+    if {$kind eq "flop"} {
+      [$inst findITerm D] connect $tie_net
+      [$inst findITerm SE] connect $scan_en_net
+      [$inst findITerm CLK] connect $clock_net
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        $iterm connect $tie_net
+      }
+    }
+    $inst setDoNotTouch 1
+  }
+  $tie_net setDoNotTouch 1
+  return [list [expr {$start + $::spare_width / 2}] [expr {$row_low + $::spare_row_height / 2}]]
+}
+
+# the clock port that most of the named registers hang on
+proc spare_majority_clock {registers patterns} {
+  set votes [dict create]
+  foreach register $registers {
+    foreach pattern $patterns {
+      if {[string match $pattern [lindex $register 3]]} {
+        dict incr votes [lindex $register 2]
+        break
+      }
+    }
+  }
+  set best {}
+  dict for {port count} $votes {
+    if {$best eq "" || $count > [dict get $votes $best]} {
+      set best $port
+    }
+  }
+  return $best
+}
+
+# Groups on the lattices first; a group on the dense lattice of a region takes the clock of most of
+# that region's registers, any other the clock of the nearest register. Then, while a register lies
+# farther than spare_fill_distance from every whole group, a group goes next to the farthest one, to
+# reach the narrow strips and corners that the lattices miss.
 proc insert_spares {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set row_height [[[lindex [$block getRows] 0] getBBox] getDY]
-  set rows_at [dict create]
+  set ::spare_row_height [[[lindex [$block getRows] 0] getBBox] getDY]
+  set ::spare_rows_at [dict create]
   foreach row [$block getRows] {
-    dict lappend rows_at [[$row getBBox] yMin] $row
+    dict lappend ::spare_rows_at [[$row getBBox] yMin] $row
   }
-  set levels [lsort -integer [dict keys $rows_at]]
-  set obstacles [spare_row_obstacles $levels $row_height]
-  set masters {}
-  set width 0
+  set ::spare_levels [lsort -integer [dict keys $::spare_rows_at]]
+  set ::spare_obstacles [spare_row_obstacles $::spare_levels $::spare_row_height]
+  set ::spare_masters {}
+  set ::spare_width 0
   foreach name $::spare_group {
     set master [$db findMaster $name]
     if {$master eq "NULL"} {
       error "spares: no master $name"
     }
-    lappend masters $master
-    incr width [$master getWidth]
+    lappend ::spare_masters $master
+    incr ::spare_width [$master getWidth]
   }
-  set clocks [spare_register_clocks]
-  set scan_en_net [[$block findBTerm scan_en] getNet]
-  set reach [dbu $::spare_reach]
-  set groups 0
+  set ::spare_groups 0
+  set registers [spare_register_clocks]
+  set region_clocks {}
+  foreach patterns $::spare_regions {
+    lappend region_clocks [spare_majority_clock $registers $patterns]
+  }
+
+  # lattices
+  set centres {}
   set dense 0
   set skipped 0
   foreach point [spare_points] {
-    lassign $point x y is_dense
-    # row heights nearest the point first
-    set nearest 0
-    foreach level $levels {
-      if {abs($level + $row_height / 2 - $y) < abs([lindex $levels $nearest] + $row_height / 2 - $y)} {
-        set nearest [lsearch -exact -integer $levels $level]
-      }
-    }
-    set slot {}
-    for {set step 0} {$step * $row_height <= $reach && $slot eq ""} {incr step} {
-      foreach index [lsort -unique -integer [list [expr {$nearest - $step}] [expr {$nearest + $step}]]] {
-        if {$index < 0 || $index >= [llength $levels]} {
-          continue
-        }
-        set level [lindex $levels $index]
-        set intervals [expr {[dict exists $obstacles $level] ? [dict get $obstacles $level] : {}}]
-        foreach row [dict get $rows_at $level] {
-          set start [spare_slot $row $intervals $x $width $reach]
-          if {$start ne "" && ($slot eq "" || abs($start + $width / 2 - $x) < abs([lindex $slot 1] + $width / 2 - $x))} {
-            set slot [list $row $start]
-          }
-        }
-      }
-    }
+    lassign $point x y region
+    set slot [spare_find_slot $x $y [dbu $::spare_reach]]
     if {$slot eq ""} {
       incr skipped
       continue
     }
-    lassign $slot row start
-    dict lappend obstacles [[$row getBBox] yMin] [list $start [expr {$start + $width}]]
-    set group [format "spare_g%03d" $groups]
-    incr groups
-    incr dense $is_dense
-
-    # the nearest register's clock
-    set best {}
-    foreach register $clocks {
-      lassign $register rx ry port
-      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $port]
-      }
-    }
-    set clock_net [[$block findBTerm [lindex $best 1]] getNet]
-
-    set tie_net {}
-    set count [dict create]
-    set cells {}
-    set left $start
-    foreach master $masters {
-      set kind [spare_kind [$master getName]]
-      dict incr count $kind
-      set inst [odb::dbInst_create $block $master ${group}_${kind}_[dict get $count $kind]]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $left [[$row getBBox] yMin]
-      $inst setPlacementStatus FIRM
-      incr left [$master getWidth]
-      lappend cells $inst
-      if {$kind eq "tielo"} {
-        set tie_net [odb::dbNet_create $block ${group}_lo]
-        [$inst findITerm [spare_output $master]] connect $tie_net
-      }
-    }
-    if {$tie_net eq ""} {
-      error "spares: the group has no TIELO cell"
-    }
-    foreach inst $cells {
-      set kind [spare_kind [[$inst getMaster] getName]]
-      if {$kind eq "flop"} {
-        [$inst findITerm D] connect $tie_net
-        [$inst findITerm SE] connect $scan_en_net
-        [$inst findITerm CLK] connect $clock_net
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-          $iterm connect $tie_net
+    if {$region >= 0} {
+      set port [lindex $region_clocks $region]
+      incr dense
+    } else {
+      set best {}
+      foreach register $registers {
+        lassign $register rx ry port
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $port]
         }
       }
-      $inst setDoNotTouch 1
+      set port [lindex $best 1]
     }
-    $tie_net setDoNotTouch 1
+    lappend centres [spare_build_group $slot $port]
   }
-  if {$groups == 0} {
+  set lattice_groups $::spare_groups
+
+  # registers out of reach
+  set half [expr {$::spare_width / 2}]
+  set reach_of {}
+  foreach register $registers {
+    lassign $register rx ry
+    set nearest {}
+    foreach centre $centres {
+      lassign $centre cx cy
+      set distance [expr {abs($rx - $cx) + abs($ry - $cy) + $half}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    lappend reach_of $nearest
+  }
+  set limit [dbu $::spare_fill_distance]
+  set refused {}
+  while 1 {
+    set worst -1
+    set index 0
+    foreach distance $reach_of {
+      if {$distance > $limit && ($worst < 0 || $distance > [lindex $reach_of $worst]) && ![dict exists $refused $index]} {
+        set worst $index
+      }
+      incr index
+    }
+    if {$worst < 0} {
+      break
+    }
+    lassign [lindex $registers $worst] rx ry port
+    set slot [spare_find_slot $rx $ry [dbu $::spare_fill_reach]]
+    if {$slot eq ""} {
+      dict set refused $worst 1
+      continue
+    }
+    lassign [spare_build_group $slot $port] cx cy
+    set updated {}
+    foreach register $registers distance $reach_of {
+      lassign $register rx ry
+      lappend updated [expr {min($distance, abs($rx - $cx) + abs($ry - $cy) + $half)}]
+    }
+    set reach_of $updated
+  }
+  set farthest [tcl::mathfunc::max {*}$reach_of]
+
+  if {$::spare_groups == 0} {
     error "spares: no group found room"
   }
-  odb::dbIntProperty_create $block spare_groups $groups
+  odb::dbIntProperty_create $block spare_groups $::spare_groups
   set area 0.0
-  foreach master $masters {
+  foreach master $::spare_masters {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  puts [format "spares: %d groups (%d on the dense pattern, %d points without room), %d cells, %.1f um2" \
-    $groups $dense $skipped [expr {$groups * [llength $masters]}] [expr {$groups * $area}]]
+  puts [format "spares: %d groups (%d on the dense lattice, %d on the regular one, %d near registers out of\
+    reach; %d lattice points without room, %d registers without room near them), %d cells, %.1f um2, every\
+    register within %.1f um of a whole group at placement" \
+    $::spare_groups $dense [expr {$lattice_groups - $dense}] [expr {$::spare_groups - $lattice_groups}] $skipped \
+    [dict size $refused] [expr {$::spare_groups * [llength $::spare_masters]}] [expr {$::spare_groups * $area}] \
+    [microns $farthest]]
 }
 
 proc spare_output {master} {

@@ -92,6 +92,8 @@ set spare_dense_pitch 10
 set spare_regions {{u_decide.*} {u_queue.*} {u_commit.*}}
 set spare_keep_out {group:compare}
 set spare_reach 4
+set spare_fill_distance 30
+set spare_fill_reach 10
 
 # placement
 set place_seed 1

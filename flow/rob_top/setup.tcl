@@ -99,6 +99,8 @@ set spare_dense_pitch 15
 set spare_regions {{u_regs.*} {u_core_ctrl.*} {u_admit.* u_ingress.*} {u_counters.*}}
 set spare_keep_out {}
 set spare_reach 4
+set spare_fill_distance 40
+set spare_fill_reach 10
 
 # placement
 set place_seed 1
