@@ -24,11 +24,60 @@ global_placement -timing_driven -skip_initial_place -density $place_density -ran
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_R
 # scan_en keeps its own port net, so that the fanout limit below gives it a tree
-set scan_en_loads [get_cells -of_objects [get_nets -of_objects [get_ports scan_en]]]
-if {[llength $scan_en_loads] != 1} {
-  error "place: scan_en drives [llength $scan_en_loads] cells after buffer_ports, expected its one port buffer"
+# The timing-driven placement rebuffers scan_en too, with buffers and pairs of inverters (55 buffers
+# and 8 inverters with the spare cells in), and the worst path of the stage then ran through two
+# such trees. Every buffer and inverter of the tree goes, each sink returns to the port net, and the
+# fanout repair below builds one tree. The dont_touch pass-through buffer of scan_en_fwd is a sink.
+set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set tree_cells {}
+set sinks {}
+set front [list [list $port_net 0]]
+while {[llength $front]} {
+  set next {}
+  foreach item $front {
+    lassign $item net parity
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master kind] && ![$inst isDoNotTouch]} {
+        lappend tree_cells $inst
+        lappend next [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? 1 - $parity : $parity}]]
+      } else {
+        if {$parity} {
+          error "place: [$inst getName] takes scan_en inverted"
+        }
+        lappend sinks $iterm
+      }
+    }
+  }
+  set front $next
 }
-remove_buffers [get_full_name $scan_en_loads]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set fixed [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $port_net
+  $inst setDoNotTouch $fixed
+}
+foreach inst $tree_cells {
+  set output_net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+if {![llength $tree_cells]} {
+  error "place: scan_en meets no buffer after buffer_ports"
+}
+set scan_en_passes {}
+foreach iterm $sinks {
+  if {[[$iterm getInst] isDoNotTouch]} {
+    lappend scan_en_passes [$iterm getInst]
+  }
+}
+puts "scan_en: [llength $tree_cells] buffers and inverters removed, [llength $sinks] sinks on the port net"
 
 # a repeater on every long net to an output pin
 # The resizer leaves the slew limit of the outputs unrepaired where the driver is a fixed
@@ -72,6 +121,19 @@ puts "repeaters: $repeated output nets longer than $repeater_length um"
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+
+# the pass-through of scan_en back at the root of the new tree, which the fanout repair may have put
+# three levels down, past the pass-through's quarter period
+set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+foreach inst $scan_en_passes {
+  set input [$inst findITerm A]
+  if {[$input getNet] ne $port_net} {
+    $inst setDoNotTouch 0
+    $input disconnect
+    $input connect $port_net
+    $inst setDoNotTouch 1
+  }
+}
 detailed_placement
 check_placement
 
