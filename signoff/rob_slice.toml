@@ -86,8 +86,8 @@ built = "build/rob_top/slice_power_sources.toml"
 # Targets of release 1.3 that the slice's sign-off measures (doc/release_notes.rst, release 1.3):
 # setup at least +25 ps and hold not below +5 ps over the corners, at most 34,000 placed cells
 # without the spares, and neither cell area nor the power of the peak workload above release
-# 1.1.1's 6,604.7 um2 and 24.07 mW. placed_cells counts the 804 spare cells too (67 groups of 12,
-# flow/rob_slice/setup.tcl), so its bound is 34,000 + 804.
+# 1.1.1's 6,604.7 um2 and 24.07 mW. placed_cells counts the 828 spare cells too (69 groups of 12,
+# flow/rob_slice/setup.tcl), so its bound is 34,000 + 828.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.025
@@ -98,7 +98,7 @@ min = 0.005
 
 [[goal]]
 figure = "placed_cells"
-max = 34804
+max = 34828
 
 [[goal]]
 figure = "cell_area_um2"
