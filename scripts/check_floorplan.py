@@ -472,7 +472,7 @@ def check_placed(results, design, cells, settings, core):
     lengths = []
     faults = []
     def behind(net):
-        """Scan inputs and ports reached from a net, through buffers and inverters that repair put in."""
+        """Scan inputs and ports reached from a net, through the buffers, inverters and delay cells that repair put in."""
         inputs, ports, queue, seen = [], [], [net], set()
         while queue:
             current = queue.pop()
@@ -484,7 +484,7 @@ def check_placed(results, design, cells, settings, core):
                     ports.append(pin)
                 elif pin == "SI" and component in scan_flops:
                     inputs.append(component)
-                elif pin == "A" and re.match(r"(BUF|INV)", design["components"][component]["master"]):
+                elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", design["components"][component]["master"]):
                     queue.append(by_pin.get((component, "Y")))
         return inputs, ports
 
