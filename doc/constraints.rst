@@ -162,39 +162,48 @@ slice's timing views are written from a copy of the file without the driving cel
 top gives the real drivers. The sign-off configuration of the slice
 holds every port to the same half period.
 
-The inputs driven by registers of the top, directly into a west slice and through its
-pass-through into an east slice, take a minimum input delay drawn from the earliest arrival that
-flat timing of release 1.1.1's block gave them in all four placements and at every corner, less a
-margin of 10 ps for the next layout of the top (``runs/slice_input_budgets.rst``). The slice then
-gives these inputs only the hold that the top does not.
+An input takes a minimum input delay above 0 only where the slice needs one, which is where its own
+path from the pin would otherwise take hold cells. With 0 on every input, release 1.2's routed slice
+had hold slack at the fast corner of -7.1 ps on the arrival inputs, whose queue registers stand
+beside the pins, and +14.6 ps or more on every other group (``runs/slice_input_budgets.rst``,
+Release 1.3). So ``arr_*`` alone keeps a budget, 16 ps, which also sizes the delay cells of its held
+nets, and every other input takes the default of 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Inputs
      - Driven by
-     - Earliest arrival (ps)
+     - Hold slack from the pin with 0, fast (ps)
      - Minimum input delay (ps)
    * - ``arr_*``
      - steering register
-     - 26.3
+     - -7.1
      - 16
    * - ``cmt_credit``
      - merge credit register
-     - 60.1
-     - 50
+     - +17.4
+     - 0
    * - ``rst_n``
      - core control
-     - 69.1
-     - 59
+     - +30.6
+     - 0
    * - ``bist_start``
      - core control
-     - 35.9
-     - 25
+     - +18.2
+     - 0
+   * - ``scan_in``
+     - top's scan ports, or a chain of the west slice
+     - +14.6
+     - 0
 
-The inputs driven by a neighbour slice (``cmt_fwd_in_*``, ``ret_*_in``) keep 0, since that slice's
-outputs are held only to the minimum output delay of 0, and so do the scan inputs and the static
-test controls. Flat timing of the block at every corner checks that the top delivers the budgets.
+The top delivers every budget, the default of 0 included, by its own hold repair at the slice pins.
+The timing views that the router writes from the slice time each input against the slice's own paths
+alone, without its minimum input delay, so the views step raises each input's hold check against
+``clk`` to at least its budget past the slice's mean clock arrival at that corner
+(``scripts/view_budgets.py``). ``make slice-budgets`` then compares the earliest arrival that flat
+timing gives every input of the four placements at every corner with these budgets, and fails on
+any input that arrives earlier.
 
 Every output's slew is bounded at 160 ps, half the library's 320 ps. An output net goes on through
 the channel into the neighbour's input or into the top, and neither the slice alone nor the top can

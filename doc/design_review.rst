@@ -173,7 +173,9 @@ release 1.0's layout (``fd6fbeb``) for the cells that the layout adds to the top
 margin gave five more (L5 to L9), taken up for release 1.1. The whole sign-off of release 1.1's
 layout gave one more (L10), fixed in release 1.1.1. A reading of release 1.1.1's slice for the cells
 that its layout adds, and of the difference between the flow's timing and sign-off's, gave four
-more (L11 to L14), taken up for release 1.2.
+more (L11 to L14), taken up for release 1.2. A reading of release 1.2's flat timing against the
+slice's budgets, and of the layout against what a change after tape-out would need, gave three more
+(L15 to L17), taken up for release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +298,7 @@ more (L11 to L14), taken up for release 1.2.
        715 hold cells on the arrival inputs. On the release layout the top delivers the budgets
        of ``arr_*``, ``cmt_credit`` and ``bist_start``, not that of ``rst_n`` (40.4 ps at
        ``u_slice2``), nor 0 on ``u_slice2``'s scan inputs (-5.6 ps); hold is met on those paths
-       (83.5 and 35.3 ps at FF), and the misses stay open.
+       (83.5 and 35.3 ps at FF). Both misses are taken up in L15 and L16.
      - ``make flat-timing`` (``slice_inputs.txt``), slice sign-off ``sdc`` and ``slack``,
        ``runs/slice_input_budgets.rst``, ``runs/slice_recovery.rst``
    * - L12
@@ -325,3 +327,44 @@ more (L11 to L14), taken up for release 1.2.
        high-fanout nets across the block. No change was made (the register would carry the same
        distance on its output to the edge).
      - ``make cell-growth``, ``runs/slice_recovery.rst`` (Design repair at placement)
+   * - L15
+     - Release 1.2's top delivered ``rst_n`` to ``u_slice2`` at 40.4 ps and to ``u_slice0`` at
+       52.8 ps at the fast corner, against a budget of 59 ps, so the slice's own sign-off read those
+       paths up to 18.6 ps later than the block drives them. The budget had been drawn from one
+       layout's arrival less 10 ps, the slice did not need it (hold slack +30.6 ps from the pin
+       with 0), and the top's hold repair did not know it, because the slice's timing views hold no
+       input delay. No check compared the arrivals with the budgets.
+     - medium
+     - Budgets only where the slice needs them: ``arr_*`` keeps 16 ps, ``cmt_credit``, ``rst_n``
+       and ``bist_start`` take 0. The views carry each input's budget as a floor on its hold check,
+       so the top's hold repair and sign-off hold it at every pin. ``make slice-budgets`` fails on
+       any input of the four placements before its budget at any corner, and fails on release
+       1.2's files with 11 inputs.
+     - ``make slice-budgets`` in ``make signoff``, ``make slice-budgets-bad``,
+       ``runs/slice_input_budgets.rst`` (Release 1.3)
+   * - L16
+     - Release 1.2's top drove all eight scan inputs of ``u_slice2`` straight from its ``scan_in``
+       ports, 5.6 ps before the slice's mean clock arrival at the fast corner on ``scan_in[7]``,
+       against the default budget of 0. The slice's view asked no more than 72.6 ps before the mean,
+       so nothing was repaired.
+     - low
+     - The views carry the budget of 0 as well, and the top's hold repair puts delay cells on those
+       paths: the top now carries four hold buffers from its ``scan_in`` ports into
+       ``u_slice2`` (``make cell-growth``), and flat timing gives that slice's scan inputs +7.1 ps at the
+       fast corner (``scan_in[4]``).
+     - ``make slice-budgets``, top sign-off ``slack``, ``runs/slice_input_budgets.rst``
+   * - L17
+     - Neither level had spare cells, so any logic fault found after the masks are made would need
+       every base layer of the die again.
+     - high
+     - Groups of spare gates, one scan flop and tie cells on a regular lattice at both levels,
+       denser over the logic where changes are expected, with a group added next to any register
+       left farther than 30 um (slice) or 40 um (top) from a whole group at placement. The flops
+       hang on the clock tree and the scan chains, the gates are tied and unloaded, and both lists
+       are hand-off views with their check. The slice has 69 groups (828 cells, 94.6 um2, 1.47% of its
+       standard-cell area) and the top 78 (1,092 cells, 120.5 um2, 1.20%); no register is farther than
+       28.7 um (slice) or 38.9 um (top) from a whole group. Every spare flop of the top hangs on
+       ``clk``, and the top's own placed cells rose to 45,229 without the spares, a listed miss.
+     - ``make handoff`` (spare lists), ``make handoff-bad``, ``make cell-growth``,
+       ``runs/spares.rst``, doc/floorplan.rst and doc/floorplan_top.rst (Spare cells)
+

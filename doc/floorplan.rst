@@ -228,6 +228,62 @@ ports, count and equal shares kept (the top's script, ``flow/scan_leaves.tcl``).
 leaf follow each other, and the leaves follow a serpentine of 20 um tiles. 349 links remain
 between leaves, and 9 hold buffers on scan links (1,002 in release 1.1.1).
 
+Spare cells
+-----------
+
+The slice carries spare cells, so that a fault found after the masks are made can be mended on the
+metal and via layers alone. A change in the slice is expected to be a few gates in the decide, queue
+or commit logic, so one group holds what such a change takes:
+
+.. list-table:: One spare group of the slice
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - any small function, with the inverters
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - polarity
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - a term of a select or enable
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - compare and count logic
+   * - ``BUFx4f_ASAP7_75t_L``
+     - 1
+     - a wire across the slice
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register, the design's scan flop
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - ties every input of the group
+
+The gates and the flop are RVT like the logic and the buffer LVT like the repair buffers, so no
+spare is SLVT and the SLVT share does not rise. Every gate input and the flop's data input are tied
+to the group's own tie cell, and the gate outputs are left open. The flop's clock pin hangs on
+``clk`` and its enable on ``scan_en``, so the clock tree reaches it and the scan stitching puts it on
+a chain like any other flop, and a change that takes it needs no clock route and keeps it testable.
+
+The groups are placed once the first placement by wire length stands, on a lattice of 16 um over
+the core and of 10 um inside the box that holds 80% of the cells of ``u_decide``, ``u_queue`` and
+``u_commit`` in each direction. The box of the compare logic takes none. A group goes into the free
+run of a row nearest its point, within 4 um, clear of macros, taps and the fixed pass-through
+buffers, and a point without such room is dropped. A group is then added beside any register still
+farther than 30 um from a whole group. The release layout has
+69 groups (52 on the dense lattice, 15 on the regular one, 2 beside far registers), 828 cells of
+94.6 um2, 1.47% of the slice's standard-cell area, with 258 nW of leakage at the typical corner. No
+register of the slice is farther than 28.7 um from a whole group (median 8.7 um), and none in
+decide, queue or commit farther than 21.3 um (``runs/spares.rst``).
+
+Every spare is fixed in place. The gates, tie cells and tie nets are dont_touch. The flops are not,
+since the clock tree builder and the scan stitching must connect them, and every stage of the flow
+checks that each group is whole, fixed, unloaded and of its cells.
+
 Placement
 ---------
 

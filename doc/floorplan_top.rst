@@ -310,6 +310,34 @@ Every port gets a buffer of its own, since sign-off asks for a buffer at each po
 Design rules are repaired next, then setup timing, each followed by detailed placement. A global
 route at the end of placement reports congestion.
 
+Spare cells
+-----------
+
+The top carries spare cells for a change on the metal and via layers alone. The change to plan for is
+up to about 40 gates and four flops in one region (the register block, the core control, admission
+and classification, or the counters), with the drive to reach a wire across that region. One group
+holds two each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, one each of ``AOI21x1``, ``OAI21x1``,
+``AO22x1`` (a multiplexer with one inverter) and ``XOR2x1``, a ``BUFx4f``, the design's scan flop
+``SDFHx1`` and a ``TIELOx1`` and ``TIEHIx1``, 14 cells of 1.55 um2, so four groups within reach of
+a region serve such a change. The gates and the flop are RVT, the buffer LVT, and no spare is SLVT.
+Every gate input and the flop's data input are tied to the group's ``TIELO``, the ``TIEHI`` is a
+spare constant, and the gate outputs are left open. The flop hangs on the clock tree and on a scan
+chain: on ``reg_clk`` where the group stands on the register block's lattice, and otherwise on the
+clock of the nearest register.
+
+The groups are placed after the first placement by wire length, on a lattice of 30 um over the core
+and of 15 um inside the box that holds 80% of the cells of ``u_regs``, ``u_core_ctrl``,
+``u_admit`` with ``u_ingress``, and ``u_counters`` in each direction, each in the free run of a row
+nearest its point within 4 um, clear of the slices, the window macros, taps and fixed cells. A
+group is then added beside any register still farther than 40 um from a whole group. The tie cells
+that the top shares among the slices' unused inputs leave the spare ties alone.
+The release layout has 78 groups (26 on the dense lattice, 46 on the regular one, 6 beside far
+registers), 1,092 cells of 120.5 um2, 1.20% of the top's standard-cell area, with 298 nW of leakage
+at the typical corner. No register of the top is farther than 38.9 um from a whole group (median
+15.5 um), the core control's farthest 38.8 um and the register block's 16.3 um. The register
+block's box holds no point of the dense lattice, so every spare flop of this layout hangs on ``clk``
+(``runs/spares.rst``).
+
 Slice views
 -----------
 

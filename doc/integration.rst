@@ -133,18 +133,30 @@ and must be high during scan and low in functional operation.
 Slice budgets
 -------------
 
-The four slices are hardened with minimum input delays on the inputs that the top's own registers
-drive (``doc/constraints.rst``, section Slice port budgets): 16 ps on ``arr_*``, 50 ps on
-``cmt_credit``, 59 ps on ``rst_n`` and 25 ps on ``bist_start``, counted from the mean clock arrival
-at the slice's registers; every other slice input keeps 0. A top that reaches such a pin earlier
-than its budget leaves the slice's own sign-off optimistic there; flat timing of the block judges
-the real hold. On release 1.2's layout (clean build of ``2f01e68``) flat timing gives the earliest
-arrivals over the four placements, all at the fast corner, as 24.7 ps on ``arr_*``, 69.3 ps on
-``cmt_credit``, 40.4 ps on ``rst_n`` and 32.8 ps on ``bist_start``, and -5.6 ps on the scan inputs
-of ``u_slice2``, which the top's ``scan_in`` ports drive directly (``slice_inputs.txt`` of ``make
-flat-timing``; ``runs/slice_input_budgets.rst``, On the release layout). ``rst_n`` and the scan
-inputs thus arrive before their budgets, with hold met on those paths by 83.5 ps and 35.3 ps; this
-is open in the README. The budgets bind only inside the block: the block's own ports are timed by its hand-off views.
+The four slices are hardened with a minimum input delay of 16 ps on ``arr_*`` and 0 on every other
+input, counted from the mean clock arrival at the slice's registers (``doc/constraints.rst``,
+section Slice port budgets). A top that reaches a slice pin earlier than its budget leaves the
+slice's own sign-off optimistic there. The slice's Liberty views carry each budget as a floor on
+the input's hold check against ``clk``, so a top timed with these views holds the budgets by its
+own hold repair, and ``make slice-budgets`` checks every input of the four placements at every
+corner against them in flat timing. On release 1.3's layout the earliest arrivals over the four placements, all at the fast
+corner, are 35.7 ps on ``arr_*`` (budget 16 ps), 67.6 ps on ``cmt_credit``, 63.6 ps on ``rst_n``, 37.2 ps
+on ``bist_start`` and 7.1 ps on the scan inputs of ``u_slice2`` (``make slice-budgets``). The budgets bind only inside the block: the
+block's own ports are timed by its hand-off views.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a change on the metal and via layers alone: groups of two-input
+NAND and NOR gates, inverters, an AOI21/OAI21 pair, an XOR2 (and an AO22 at the top), a BUFx4f, one
+scan flop and tie cells, with every gate input tied low and every gate output unloaded
+(``doc/floorplan.rst`` and ``doc/floorplan_top.rst``, section Spare cells). The spare flops hang on
+the clock tree and sit on the scan chains with their data inputs tied. ``make handoff`` writes the
+list of each level's spares from its final DEF, with each cell's location, group, tie nets and, for
+a flop, its clock leaf and chain place: ``build/handoff/rob_top/rob_top_spares.tsv`` and
+``build/handoff/rob_slice/rob_slice_spares.tsv``. The slice has 69 groups (828 cells, 1.47% of its standard-cell area), and the top
+78 groups (1,092 cells, 1.20%). Every spare flop of the top hangs on ``clk``, so a change that needs
+a register in the ``reg_clk`` domain has none (``runs/spares.rst``).
 
 Physical
 --------

@@ -310,3 +310,15 @@ $(TOP_BUILD)/rob_top_west_place.png: $(TOP_BUILD)/2_place.def $(SLICE_LEF)
 	@echo "$$west_picture_script" > $(TOP_BUILD)/west_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit \
 	  $(TOP_BUILD)/west_picture.tcl > $(@:.png=_picture.log) 2>&1
+
+# the placed slice and top with their spare cells highlighted, reduced for runs/spares.rst
+.PHONY: spares-pictures
+spares-pictures: $(SLICE_BUILD)/2_place.def $(TOP_BUILD)/2_place.def $(SLICE_LEF) scripts/spares_picture.tcl
+	PLATFORM_DIR=$(TOP_PLATFORM) EXTRA_LEFS="" DEF_FILE=$(SLICE_BUILD)/2_place.def IMAGE_FILE=$(SLICE_BUILD)/spares.png \
+	  IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit \
+	  scripts/spares_picture.tcl > $(SLICE_BUILD)/spares_picture.log 2>&1
+	PLATFORM_DIR=$(TOP_PLATFORM) EXTRA_LEFS="$(SLICE_LEF)" DEF_FILE=$(TOP_BUILD)/2_place.def IMAGE_FILE=$(TOP_BUILD)/spares.png \
+	  IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit \
+	  scripts/spares_picture.tcl > $(TOP_BUILD)/spares_picture.log 2>&1
+	convert $(SLICE_BUILD)/spares.png -resize 560x -strip doc/images/spares_slice.png
+	convert $(TOP_BUILD)/spares.png -resize 720x -strip doc/images/spares_top.png

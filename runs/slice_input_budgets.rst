@@ -194,3 +194,98 @@ hold slack of every path in the block, not the arrivals against the budgets, so 
 only by reading ``slice_inputs.txt``. Not done, and open: a check that fails when any input
 arrives before its budget, with the top's flow holding the budgets (or the two budgets drawn again
 with a margin that covers such moves, and the slice rebuilt on them).
+
+Release 1.3: budgets by need, held by the top
+---------------------------------------------
+
+No check compared what the top delivers with the budgets, and the top's hold repair did not know
+them: the timing views that the router writes from the slice give each input a hold check from the
+slice's own paths alone, without its minimum input delay. In release 1.2's fast view that check asked
+``rst_n`` for an arrival no earlier than 67.3 ps before the mean, and ``scan_in[1]`` 72.6 ps before
+it (``rob_slice_fast_budgets_report.txt`` of the views step, first clock-transition row), so the
+top's repair saw nothing to mend on either.
+
+The check. ``make slice-budgets`` (``scripts/slice_budgets.py``) reads the minimum input delays from
+``constraints/rob_slice.sdc`` (the default of ``-min 0 [all_inputs -no_clocks]``, then the pairs of
+``input_budgets`` in order), and the earliest arrival of every input of the four placements at each
+corner from ``slice_inputs.txt``, and fails on any input before its budget. ``make signoff`` runs it
+after flat timing, and ``make slice-budgets-bad`` shows it failing on an arrival moved 100 ps early
+and on constraints with a minimum input delay that it does not read. On release 1.2's files (layout
+rebuilt from ``2f01e68`` on this machine, flat timing identical to the clean build's) it fails with
+11 inputs:
+
+.. code-block:: text
+
+   fast rst_n 40.4 59 u_slice2 rst_n  BELOW BUDGET
+   fast scan_in -5.6 0 u_slice2 scan_in[7]  BELOW BUDGET
+   typical rst_n 57.5 59 u_slice2 rst_n  BELOW BUDGET
+   miss fast u_slice0 rst_n 52.8 < 59
+   miss fast u_slice2 rst_n 40.4 < 59
+   miss fast u_slice2 scan_in[0] -5.3 < 0
+   ...
+   miss fast u_slice2 scan_in[7] -5.6 < 0
+   miss typical u_slice2 rst_n 57.5 < 59
+   slice budgets: 11 inputs before their budget over 3 corners and 4 slices
+
+So the misses were wider than the two that a reading of the fast table had found: ``rst_n`` of
+``u_slice0`` at the fast corner and of ``u_slice2`` at the typical one, and all eight scan inputs of
+``u_slice2``.
+
+The need. A budget moves hold from the slice into the top, so an input needs one only where its
+own path from the pin would take hold cells. Release 1.2's routed slice, timed with a minimum input
+delay of 0 on every input (a scratch session on its final database and extraction), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Hold slack at 0, fast (ps)
+     - At 0, slow (ps)
+     - Endpoint
+     - Budget 1.2
+     - Budget 1.3
+   * - ``arr_*``
+     - -7.1
+     - -4.3
+     - ``u_queue.input_data[49]``
+     - 16
+     - 16
+   * - ``cmt_credit``
+     - +17.4
+     - +43.4
+     - ``u_commit.credits[0]``
+     - 50
+     - 0
+   * - ``rst_n``
+     - +30.6
+     - +56.7
+     - ``u_commit.credits[0]``, ``u_decide.probe_commit``
+     - 59
+     - 0
+   * - ``bist_start``
+     - +18.2
+     - +41.1
+     - ``u_payload_high.bist_active``
+     - 25
+     - 0
+   * - ``scan_in``
+     - +14.6
+     - +17.5
+     - ``u_decide.decided_data[124]`` SI
+     - 0
+     - 0
+
+Only the arrival inputs need a budget: their paths run from the port buffer into the queue
+registers beside the pins, and the delay cells that their held nets get at the routed extraction
+are sized to 16 ps. ``cmt_credit``, ``rst_n`` and ``bist_start`` had budgets drawn from one
+layout's arrivals, margin that the slice did not use, and now take the default of 0.
+
+The delivery. The views step now writes each input's budget and the corner's mean clock arrival at
+the slice's registers beside the view, and ``scripts/view_budgets.py`` raises every hold check of
+each input against ``clk`` to at least that budget past the mean (a row of the table keeps its own
+rise with the clock pin's transition). The top's hold repair, and the top's sign-off, read these
+views, so they hold every budget at every slice pin, the default of 0 included. 655 inputs carry a
+hold check and all 655 were raised. The other 652 inputs reach no register of the slice (the
+pass-throughs) and have no check in the view. A budget drawn from the clock offset between the
+top's registers and a slice's would move with each clock tree of the top; this one is the slice's
+need, and the check confirms on every build that the top delivers it.

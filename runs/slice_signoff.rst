@@ -176,3 +176,53 @@ The second run's figures went to ``runs/signoff.csv``; both runs' figures are eq
 
 The ``sdc`` check held the new minimum input delays to the ``[[timing.port]]`` entries of
 ``signoff/rob_slice.toml``. The exception proofs took most of the run (866 s of 870 s at 12 jobs), as before.
+
+Runs of release 1.3
+-------------------
+
+The slice of release 1.3 carries 69 spare groups (``runs/spares.rst``), budgets only on ``arr_*``
+(``runs/slice_input_budgets.rst``, Release 1.3) and a ``scan_en`` tree rebuilt whole at placement.
+Its working build (final DEF of 17:39) was run whole with ``--record`` at 8 jobs, beside the flow's
+other steps (1,085 s)::
+
+    PASS  slack        54 of 54 items passed, 514 s
+    PASS  gatesim      24 of 24 items passed, 605 s
+    PASS  ir           2 of 2 items passed, 670 s
+    PASS  sdc          29 of 29 items passed, 1085 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures went to ``runs/signoff.csv``. The ``placed_cells`` goal is 34,000 plus the 828 spare
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 working build
+   * - Setup slack, SS
+     - +41.2 ps
+     - +34.9 ps
+   * - Hold slack, FF / SS / TT
+     - +5.7 / +14.1 / +9.2 ps
+     - +5.3 / +13.3 / +9.4 ps
+   * - Placed cells (spares included), cell area
+     - 33,393, 6,344.3 um2
+     - 34,211, 6,413.2 um2
+   * - Without the 828 spares (94.6 um2)
+     -
+     - 33,383, 6,318.6 um2
+   * - Power of the workload, typical corner
+     - 23.77 mW
+     - 23.91 mW
+   * - IR drop, VDD / VSS (limit 0.8%)
+     - 0.55% / 0.54%
+     - 0.55% / 0.54%
+   * - Port-register skew of ``clk``
+     - 11.1 ps
+     - 11.6 ps
+
+Without its spares the slice is smaller than release 1.2's. Its power rose by 0.14 mW, which the
+spares' leakage (0.26 uW) does not explain; the 69 spare flops are clocked every cycle and the tree
+reaches them, which is the likely part, not measured apart.
