@@ -1,6 +1,121 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``rob_top`` is the commit that the README names; releases 1.2, 1.1.1, 1.1 and 1.0
+are ``2f01e68``, ``298edfe``, ``86d0117`` and ``fd6fbeb``. It adds spare cells at both levels, and
+makes the top hold the slice's input budgets. The RTL, the testbench, the top's constraints, the
+outlines, channels, pin edges and layers of both levels are those of release 1.2. The record of its
+clean build is in ``runs/top_signoff.rst`` (section Release 1.3).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells: groups of two NAND2, two NOR2, two inverters, an AOI21/OAI21 pair, an XOR2 (and an
+  AO22 and a TIEHI at the top), a BUFx4f, a scan flop and a TIELO, fixed on a lattice after the
+  first placement, denser over the logic where changes are expected, with a group beside every
+  register left out of reach (``flow/spares.tcl``; ``runs/spares.rst``; finding L17). The gates are
+  tied and unloaded, the flops hang on the clock tree and the scan chains, every stage checks the
+  groups, and ``make handoff`` writes and checks each level's list of spares.
+- Slice budgets: only ``arr_*`` keeps a minimum input delay (16 ps); ``cmt_credit``, ``rst_n`` and
+  ``bist_start`` take 0, since their paths from the pin meet hold without one. The slice's timing
+  views carry each budget as a floor on the input's hold check, so the top's hold repair holds it,
+  and ``make slice-budgets`` in ``make signoff`` compares every input of the four placements at
+  every corner with its budget (``runs/slice_input_budgets.rst``; findings L15 and L16).
+- The slice's placement rebuilds the ``scan_en`` tree whole: the timing-driven placement had left
+  500 buffers and inverters on it. The floorplan check traces scan links through clock inverters
+  and delay cells.
+- ``make cell-growth`` counts the spares apart. The sign-off goals of the slice count its spares in
+  ``placed_cells``; the top has no ``placed_cells`` goal, since its target is missed.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Spare cells: groups, cells, area, share of the standard-cell area
+     - none
+     - slice 69, 828, 94.6 um2, 1.47%; top 78, 1,092, 120.5 um2, 1.20%
+   * - Farthest register from a whole group
+     - 
+     - slice 28.7 um, top 38.9 um
+   * - Slice inputs before their budget, all placements and corners (``make slice-budgets``)
+     - 11
+     - 0
+   * - Placed cells of the slice without spares (target at most 34,000)
+     - 33,393
+     - 33,383
+   * - Hold cells of the slice (target at most 1,500)
+     - 855
+     - 892
+   * - Slice sign-off: setup at SS (target +25.0 ps), hold at FF and SS (target +5 ps)
+     - +41.2 ps; +5.7 and +14.1 ps
+     - +34.9 ps; +5.3 and +13.3 ps
+   * - Slice cell area, power of the peak workload at TT
+     - 6,344.3 um2, 23.77 mW
+     - 6,413.2 um2 (6,318.6 without spares), 23.91 mW
+   * - Flat timing, setup at SS (target +10 ps), hold at SS and FF (target +5 ps)
+     - +15.1 ps; +22.5 and +5.2 ps
+     - +45.7 ps; +19.2 and +5.1 ps
+   * - Top sign-off: setup (target +15 ps), hold (target +5 ps)
+     - +15.2 ps, +5.0 ps
+     - +52.1 ps, +5.2 ps
+   * - Placed cells of the top's own logic without spares (target not above 45,060)
+     - 45,060
+     - 45,229 (missed)
+   * - Hold cells of the top (target at most 2,000)
+     - 1,053
+     - 1,440
+   * - Cell area of the top's own cells, power of the block
+     - 9,946.3 um2, 137.9 mW
+     - 10,069.3 um2 (9,948.7 without spares), 138.7 mW
+   * - Top grid IR drop at 1x, port-register skew of ``clk``
+     - 1.07%, 22.7 ps
+     - 1.08%, 24.5 ps
+   * - Allowed skew of ``reg_clk`` against ``clk``
+     - 15.1 ps later, 55.8 ps earlier
+     - 34.1 ps later, 36.0 ps earlier
+   * - Hand-off checks, spoiled copies refused
+     - 19 of 19, 8 of 8
+     - 21 of 21, 13 of 13
+
+The release 1.3 figures are those of the whole sign-off runs of the working build with ``--record``,
+``make flat-timing``, ``make slice-budgets``, ``make clock-skew``, ``make handoff`` and ``make
+cell-growth`` on the same build (``runs/slice_signoff.rst``, ``runs/top_signoff.rst``,
+``runs/spares.rst``); the clean build's are in ``runs/top_signoff.rst`` (section Release 1.3).
+
+Weaknesses
+~~~~~~~~~~
+
+- The top's own logic places 45,229 cells without its spares, over release 1.2's 45,060 and
+  release 1.1's 45,000 (``signoff/pending``). Its hold buffers rose from 1,053 to 1,440, 273 of them
+  on the window macros' write data, and its clock tree came out 18 to 30 ps later at the slow corner
+  with the spare flops on it. A top with its ``scan_en`` tree rebuilt as the slice's gave 45,218
+  cells and +9.6 ps of setup and was dropped (``runs/spares.rst``).
+- Every spare flop of the top hangs on ``clk``: no group stands on the register block's dense
+  lattice, so a change that needs a register in the ``reg_clk`` domain has none.
+- The power of the slice rose by 0.14 mW and that of the block by 0.8 mW, more than the spares'
+  leakage (0.26 and 0.30 uW); the spare flops on the clock tree are the likely part, not measured
+  apart.
+- The slice's worst path at placement is +1.1 ps (from ``cmt_credit[0]``), mended by the clock-tree
+  stage's repair.
+- The weaknesses of release 1.2 below stand, but for the two budgets that its top did not deliver,
+  the missing budget check and the top's setup margin.
+
+Not run
+~~~~~~~
+
+- A lattice that leaves out the top's empty north-west corner, or a placement trial for the window
+  macros' write data.
+- The metal-only change of release 1.3.1.
+- Everything under Not run for release 1.2 and earlier below.
+
 Release 1.2
 -----------
 
