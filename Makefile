@@ -81,7 +81,7 @@ ci-early-top: synth-top
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_STEPS = slice-gds slice-check slice-views top-gds flat-timing slice-budgets slice-budgets-bad gatesim gatesim-bad signoff-slice signoff-top \
-  targets targets-bad handoff handoff-bad clock-skew clock-skew-bad ir-maps ir-maps-bad
+  targets targets-bad handoff handoff-bad clock-skew clock-skew-bad ir-maps ir-maps-bad layout-digest
 # The sign-off runs take the release bars, under which nothing may stand open.
 SIGNOFF_FLAGS ?= --release
 

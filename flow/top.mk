@@ -322,3 +322,13 @@ spares-pictures: $(SLICE_BUILD)/2_place.def $(TOP_BUILD)/2_place.def $(SLICE_LEF
 	  scripts/spares_picture.tcl > $(TOP_BUILD)/spares_picture.log 2>&1
 	convert $(SLICE_BUILD)/spares.png -resize 560x -strip doc/images/spares_slice.png
 	convert $(TOP_BUILD)/spares.png -resize 720x -strip doc/images/spares_top.png
+
+# each level's final layout by layer, from its shapes and placements, not the file's bytes
+.PHONY: layout-digest
+layout-digest: $(BUILD)/layout_digest/rob_slice.txt $(BUILD)/layout_digest/rob_top.txt
+
+$(BUILD)/layout_digest/rob_slice.txt: $(SLICE_BUILD)/final.gds scripts/layout_digest.py
+$(BUILD)/layout_digest/rob_top.txt: $(TOP_BUILD)/final.gds scripts/layout_digest.py
+$(BUILD)/layout_digest/rob_slice.txt $(BUILD)/layout_digest/rob_top.txt:
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/layout_digest.py $< --out $@
