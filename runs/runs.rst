@@ -287,3 +287,21 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0; IR worst 2.03% at 1.25x
      - 410.7 x 282.7 um
      - :doc:`top_signoff`
+   * - release 1.2 budgets against flat timing
+     - release 1.2's layout rebuilt from ``2f01e68``
+     - ``make slice-budgets``
+     - -
+     - -
+     - -
+     - 11 inputs before their budget
+     - -
+     - :doc:`slice_input_budgets`
+   * - spare cells, working build
+     - slice with 69 spare groups, top with 78
+     - routed, both levels signed off with ``--record``
+     - +34.9 / 0 (slice), +52.1 / 0 (top)
+     - +5.3 (slice), +5.2 (top)
+     - 0
+     - 0; IR top grid 1.08%
+     - slice 6,413.2 um2, top's own 10,069.3 um2
+     - :doc:`spares`, :doc:`top_signoff`

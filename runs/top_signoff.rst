@@ -689,3 +689,96 @@ release layout), with hold met on those paths.
 
 CI (``.ci/run``) ran on another clean clone of ``2f01e68`` at the same time and passed 8 of 8 steps
 in 676 s (the top's function checks 487 s, the slice's early check 462 s).
+
+Release 1.3 working build
+-------------------------
+
+The top was built again with spare cells (``runs/spares.rst``) on the slice of release 1.3, whose
+views carry its input budgets (``runs/slice_input_budgets.rst``, Release 1.3), and run whole with
+``--record`` at 14 jobs after the slice's own run on the same GDS (2,070 s)::
+
+    PASS  slack        54 of 54 items passed, 857 s
+    PASS  sdc          30 of 30 items passed, 1758 s
+    PASS  ir           2 of 2 items passed, 1882 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+A first slice run was stopped, because the slice's GDS had not been streamed from the new DEF. The
+top's configuration dropped its ``placed_cells`` goal: its target of release 1.3 is missed (45,229
+placed cells of its own without the spares, ``signoff/pending``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 working build
+   * - Setup slack, SS
+     - +15.24 ps
+     - +52.1 ps
+   * - Hold slack, worst corner
+     - +5.03 ps (FF)
+     - +5.15 ps
+   * - Placed cells (spares included), cell area of the top's own cells
+     - 45,060, 9,946.3 um2
+     - 46,321, 10,069.3 um2
+   * - Power of the workload, typical corner, block
+     - 137.9 mW
+     - 138.7 mW
+   * - IR drop of the top grid at 1x, VDD / VSS
+     - 1.07% / 1.07%
+     - 1.08% / 1.08%
+   * - Port-register skew of ``clk``, SS
+     - 22.7 ps
+     - 24.5 ps
+   * - Timed endpoints, wire length
+     - 127,160, 861,658 um
+     - 127,394, 880,247 um
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``827a303``. A clean clone of it, with an empty build folder and an empty
+environment (``env -i PATH=... HOME=$(mktemp -d) make signoff SIGNOFF_JOBS=12 THREADS=8``), passed
+every step in 4,476 s (75 minutes), beside a CI run of another clean clone::
+
+    PASS slice-gds (244 s)
+    PASS slice-check (7 s)
+    PASS slice-views (104 s)
+    PASS top-gds (442 s)
+    PASS flat-timing (39 s)
+    PASS slice-budgets (0 s)
+    PASS slice-budgets-bad (0 s)
+    PASS gatesim (21 s)
+    PASS gatesim-bad (27 s)
+    PASS signoff-slice (824 s)
+    PASS signoff-top (2407 s)
+    PASS targets (127 s)
+    PASS targets-bad (21 s)
+    PASS handoff (67 s)
+    PASS handoff-bad (44 s)
+    PASS clock-skew (30 s)
+    PASS clock-skew-bad (0 s)
+    PASS ir-maps (17 s)
+    PASS ir-maps-bad (55 s)
+    19 passed, 0 failed
+
+The verdict lines of the two sign-off runs, both with ``--release`` and 12 jobs::
+
+    SIGNOFF PASS rob_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, antenna, faults
+
+``lock`` passed at both levels, ``record`` found the slice's 18 and the top's 17 figures within their
+bounds of ``runs/signoff.csv``, ``goals`` passed 6 of 6 and 8 of 8, and ``levels`` passed. The top's
+figures as recorded: setup +52.1 ps, hold +5.2 ps, 10,069 um2, 138.68 mW. ``make slice-budgets``
+found no input before its budget, the scan flush ran 10,798 flops on the slice's chains and 62,675
+on the top's, and the hand-off passed 21 of 21 checks with 13 of 13 spoiled copies refused.
+
+Both final DEFs are byte-equal to the working build's. The digest of each final GDS by layer
+(``scripts/layout_digest.py``, added after the release commit and run on the clean build's GDS
+files) equals the working build's on every layer and on the placements, and is kept in
+``runs/layout_digest/rob_slice.txt`` (34 layers, 541,594 shapes) and
+``runs/layout_digest/rob_top.txt`` (47 layers, 1,333,193 shapes), as the start that a change of
+release 1.3's metal layers is compared with. CI (``.ci/run``) on a clean clone of ``827a303`` passed
+8 of 8 steps in 620 s.

@@ -137,9 +137,9 @@ The test command, which CI runs, is:
 It runs the model's unit tests, the sign-off command's lock, design, bench, mutant and coverage
 checks, the slice through synthesis and placement with the floorplan check and equivalence, and
 the early sign-off checks of both levels, in two lanes side by side; it closes with
-`N passed, N failed of N steps`. On a clean clone of commit `2f01e68` with 15 cores, in an
+`N passed, N failed of N steps`. On a clean clone of commit `827a303` with 15 cores, in an
 empty environment and beside a `make signoff` of the same commit, `.ci/run` passed 8 of 8 steps in
-676 s (the top's function checks 487 s, the slice's early check 462 s).
+620 s.
 
 `make signoff` builds every level from a clean checkout to GDS, runs flat timing at every corner
 and the check of every slice input against its budget (`make slice-budgets`, `make
@@ -148,10 +148,11 @@ slice-budgets-bad`), the gate-level scan flush and reset check with their faulty
 the own target figures (`make targets`, `make targets-bad`), the hand-off views into
 `build/handoff` (`make handoff`, `make handoff-bad`), the allowed clock skew (`make clock-skew`,
 `make clock-skew-bad`) and the IR maps (`make ir-maps`, `make ir-maps-bad`), each step with its
-verdict and time. On a clean clone of `298edfe`, with an empty build folder and an empty
-environment, it passed 17 of 17 steps in 59 minutes with `SIGNOFF_JOBS=12 THREADS=8`, both sign-off
-runs with SIGNOFF PASS under the release bars (`runs/top_signoff.rst`, section Release 1.1.1);
-release 1.0's took 96 minutes with the defaults.
+verdict and time, and ends with each level's layout digest by layer (`make layout-digest`). On a
+clean clone of `827a303`, with an empty build folder and an empty environment, it passed 19 of 19
+steps in 75 minutes with `SIGNOFF_JOBS=12 THREADS=8`, both sign-off runs with SIGNOFF PASS under
+the release bars (`runs/top_signoff.rst`, section Release 1.3); the layout digest was added after
+that commit and run on its GDS files (`runs/layout_digest/`).
 Other targets: `make bench` (the testbench in Verilator; `tools/sim.mk` adds the same runs in the
 four-state simulator),
 `make model` (the protocol models; installs rumur), `make synth-slice synth-top`, `make slice-gds`,
