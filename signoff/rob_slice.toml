@@ -40,13 +40,14 @@ what = "constant_output"
 names = ["arr_fwd_valid[1]", "cmt_credit_fwd[1]"]
 reason = "the pass-through shifts the two-slice valid and credit buses by one place and fills the top bit with 0"
 
-# The minimum input delays are budgets drawn from the top's earliest arrivals (constraints/rob_slice.sdc,
-# runs/slice_input_budgets.rst), in ps: arr_* 16, cmt_credit 50, rst_n 59, bist_start 25, the rest 0.
-# Each entry below bounds a group's -min at its budget, as a share of the 853 ps period rounded up to
-# a tenth of a percent.
+# The minimum input delays are budgets that the top delivers (constraints/rob_slice.sdc,
+# runs/slice_input_budgets.rst), in ps: arr_* 16, every other input 0. Each entry below bounds a
+# group's -min at its budget, as a share of the 853 ps period rounded up to a tenth of a percent.
+# A named entry can only tighten "*", so "*" takes the one budget above 0 and every other input
+# group has an entry of its own at 0.
 [[timing.port]]
 name = "*"
-input_pct = [7.0, 50.0]
+input_pct = [1.9, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2
@@ -64,12 +65,16 @@ name = "ret_*_in"
 input_pct = [0.0, 50.0]
 
 [[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
 name = "cmt_credit"
-input_pct = [5.9, 50.0]
+input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "bist_start"
-input_pct = [3.0, 50.0]
+input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "scan_*"
