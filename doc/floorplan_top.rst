@@ -65,7 +65,7 @@ A west slice passes the row's arrival bus and its control and scan signals to it
 and an east slice returns its neighbour's commits, credits and status. These pins face each other
 across the channel at the same height, so the 2,606 nets between two slices are marked do-not-touch
 before placement. They stay straight wires across the channel, without buffers. Rows in the channel
-between the columns are narrower than 14 um and are removed, so no cell is placed there.
+between the columns are narrower than 10 um and are removed, so no cell is placed there.
 
 West strip
 ----------
@@ -295,7 +295,7 @@ Rows and taps
 -------------
 
 Tap cells are placed every 25 um along each row, within the 30 um that sign-off allows for ASAP7.
-Rows keep 1.08 um from every macro and slice, and row pieces narrower than 14 um are dropped,
+Rows keep 1.08 um from every macro and slice, and row pieces narrower than 10 um are dropped,
 because the tap placer leaves such pieces beside a macro without a tap.
 
 Placement

@@ -160,17 +160,21 @@ The line signature is the 20-bit value ``line[19:0] ^ line[39:20] ^ {3'b0, line[
 
 A packet leaves the commit stream after every packet that blocks it. An unblocked packet whose
 predecessor has passed when it is admitted leaves at once (an early commit). A blocked packet, or
-one whose predecessor has not passed, parks in its slice. A parked packet leaves after the
-edge has passed its predecessor and every packet that blocks it has left. Two packets of one origin
-that do not block each other may leave in either order, and packets of different origins may leave
-in any order.
+one whose predecessor has not passed, parks in its slice. A blocked packet whose predecessor has
+passed and whose blockers have all left its slice may instead leave at once, and then counts as an
+early commit. A parked packet leaves after the edge has passed its predecessor and every packet
+that blocks it has left. Two packets of one origin that do not block each other may leave in either
+order, and packets of different origins may leave in any order.
 
 Note that equal signatures of different lines only delay a packet. The commit order never depends
 on the line address beyond the signature.
 
 An early commit leaves within 10 cycles: ``cm_valid`` rises with its first beat at most 10 rising
-edges of ``clk`` after the edge that accepted its header, when ``cm_ready`` is high and no other
-packet is leaving the commit stream or waiting for it.
+edges of ``clk`` after the edge that accepted its header, when ``cm_ready`` is high, no other
+packet is leaving the commit stream or waiting for it, and no packet accepted before it, refused and
+duplicate ones included, is still on its way to a slice. Parked packets that wait for their
+predecessors do not count. When ``in_valid`` falls between the beats of a packet, the 10 cycles
+count from the edge before the one that accepts its last beat.
 
 A slice holds 24 parked packets (``ENTRIES``). When a packet must park and its slice has no free
 entry, the slice stops taking packets until one leaves, and ``in_ready`` falls once the buffer
@@ -260,9 +264,15 @@ Every access gets an OKAY response. Unmapped addresses read as zero and ignore w
      - RW
      - 0
      - Bit 0 ``OPEN``: admission is enabled. Writing 1 opens the ingress; writing 0 closes it.
-       Bit 1 ``BIST_START``: writing 1 starts a memory BIST run; reads as 0. Bit 2
-       ``COUNT_CLEAR``: writing 1 clears every counter; reads as 0. Held in the core domain and
-       reset by ``rst_n``.
+       For a write whose ``axil_bvalid`` rises at ``reg_clk`` edge W (also a ``clk`` edge), a
+       header accepted at ``clk`` edge W + 1 or earlier is kept or discarded by the old value, and
+       one accepted at W + 2 or later by the new one. Packets discarded while the ingress is closed
+       are lost, so software closes it only ahead of a core reset, after which every origin
+       restarts. Bit 1 ``BIST_START``: writing 1 starts a memory BIST run; reads as 0. Bit 2
+       ``COUNT_CLEAR``: writing 1 clears every counter, at the third ``clk`` edge after W; reads
+       as 0. A read taken at the next ``reg_clk`` edge after the write may still return the count
+       before the clear, and events within four cycles of the write may or may not be counted. Held
+       in the core domain and reset by ``rst_n``.
    * - 0x004
      - ``STATUS``
      - RO, W1C
@@ -278,7 +288,8 @@ Every access gets an OKAY response. Unmapped addresses read as zero and ignore w
      - RW
      - 24
      - Bits 5 to 0 ``CREDIT_LIMIT``: credits of each slice. Values above 24 act as 24, and 0 admits
-       no packet whose predecessor has not passed. Held in the register domain.
+       no packet whose predecessor has not passed. Reads return bits 5 to 0 as written and 0 above.
+       Held in the register domain.
    * - 0x010
      - ``ARRIVALS``
      - RO
@@ -395,7 +406,10 @@ Writing ``CTRL.BIST_START`` first waits until the commit packet in progress, if 
 It then does what a core reset does (``CTRL.OPEN`` cleared, ``STATUS.CORE_RESET`` set, every parked
 packet, buffered beat and commit discarded, ``in_ready`` low), without clearing the counters. All
 twelve macros are then tested at once with a march test, each by its own engine. ``STATUS.BIST_BUSY``
-is high until the slowest engine ends. In the cycle that it falls, ``STATUS.BIST_DONE``,
+rises at the first ``clk`` edge after the edge at which the write's ``axil_bvalid`` rises, while the
+start may still wait for the commit packet in progress and before the flush sets
+``STATUS.CORE_RESET``, so a read taken at the next ``reg_clk`` edge after the write shows it high.
+It stays high until the slowest engine ends. In the cycle that it falls, ``STATUS.BIST_DONE``,
 ``BIST_FAIL`` and ``BIST_MAP`` take the result and ``STATUS.INIT`` rises, and the window table is
 initialized as after a core reset. Software must wait for ``INIT`` to fall before it writes
 ``CTRL.OPEN``, because writes to ``CTRL`` are ignored from the BIST start until the initialization

@@ -245,12 +245,12 @@ Resets
    * - ``reg_rst_n``
      - Not affected
      - Not affected
-     - Access in progress abandoned, ``CONFIG`` to 32, ``STATUS.CORE_RESET`` cleared,
+     - Access in progress abandoned, ``CONFIG`` to 24, ``STATUS.CORE_RESET`` cleared,
        ``ctrl_write`` low
 
 While ``reg_rst_n`` is low, ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``
 and ``axil_rvalid`` are low from the first ``reg_clk`` edge of the reset. The ready outputs rise at
 the first edge at which ``reg_rst_n`` is high. An access offered in the first cycle after the
-reset is therefore taken at the following edge. ``credit_limit`` is 32 from the first edge of the
+reset is therefore taken at the following edge. ``credit_limit`` is 24 from the first edge of the
 reset, so the core runs on the default while the register block is in reset. A core reset alone
 does not touch ``CONFIG``.

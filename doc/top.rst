@@ -163,8 +163,8 @@ Admission
 
 ``u_admit`` counts, for each slice, the credited packets in use. The count rises when a credited
 packet is admitted and falls on each ``ret_credit`` pulse, which is registered on arrival at the
-top. ``CONFIG.CREDIT_LIMIT`` is taken from the register block directly, with values above 32 read
-as 32. Whether the slice of a header has a credit is registered at edge 2 from the count after that
+top. ``CONFIG.CREDIT_LIMIT`` is taken from the register block directly, with values above 24 taken
+as 24. Whether the slice of a header has a credit is registered at edge 2 from the count after that
 edge, so the decision at edge 3 sees every admission and return up to the cycle before its own.
 Headers are at least two cycles apart, so no admission is missed.
 

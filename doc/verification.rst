@@ -380,9 +380,6 @@ The interface specification leaves a few points open. The bench reads them as be
    * - NACK lost to a core reset
      - A NACK is not required when ``rst_n`` is low at or before the edge that would load it
      - The chapter does not say what a core reset does to a NACK in flight.
-   * - ``CONFIG`` read back
-     - Bits 5 to 0 as written, other bits zero
-     - Only ``CREDIT_LIMIT`` is defined.
    * - BIST and its initialization
      - At most 30,000 cycles from the ``BIST_START`` write
      - The chapter says "about 23,000". A second start that restarted the run would take about
@@ -390,11 +387,6 @@ The interface specification leaves a few points open. The bench reads them as be
    * - Swap run
      - At least 97% of offered beats accepted after the swap
      - A slice that stays behind takes 75%.
-   * - Packet blocked at its header by a packet that is already leaving
-     - May park or commit at once
-     - The chapter says that a blocked packet parks, but a slice no longer compares a packet with a
-       blocker whose last beat has left it. The counter checks allow either outcome for such a
-       packet, and the order check holds in both.
    * - Drain order
      - Free among parked packets that do not block each other
      - The chapter orders only packets that block each other, so the full-slice rounds of
