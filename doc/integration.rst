@@ -71,15 +71,14 @@ other two, so the allowed skew is the least of the matching slacks:
      - Allowed
      - Set by
    * - Later
-     - 15.1 ps
-     - setup from ``reg_clk`` to ``clk``, slow corner (into ``u_core_ctrl.core_reset``)
+     - 34.1 ps
+     - hold from ``clk`` to ``reg_clk``, fast corner (into ``u_regs.axil_rdata[17]``)
    * - Earlier
-     - 55.8 ps
-     - hold from ``reg_clk`` to ``clk``, fast corner (into ``u_core_ctrl.count_clear``)
+     - 36.0 ps
+     - hold from ``reg_clk`` to ``clk``, fast corner (into ``u_core_ctrl.open``)
 
 These figures come on top of the SDC's clock uncertainty (26 ps for setup, 8 ps for hold), which
-the slacks have already paid, and hold for the layout of release 1.2 (``build/rob_top/skew``).
-Releases 1.1 and 1.1.1 allowed 25.9 ps later and 52.4 ps earlier, release 1.0 10.9 ps and 68.0 ps.
+the slacks have already paid, and hold for the layout of release 1.3 (``build/rob_top/skew``).
 
 Resets
 ------
