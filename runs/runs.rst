@@ -305,3 +305,12 @@ SRAMs' typical-only Liberty are estimates. Each record below the table gives the
      - 0; IR top grid 1.08%
      - slice 6,413.2 um2, top's own 10,069.3 um2
      - :doc:`spares`, :doc:`top_signoff`
+   * - release 1.3 layout, slice port bounds at 0
+     - both levels from a clean clone of ``338df51`` (layout digests equal to release 1.3's)
+     - ``signoff --only sdc`` on the slice, PASS; ``make signoff``, 20 of 20 steps, release bars
+     - +34.9 / 0 (slice), +52.1 / 0 (top)
+     - +5.3 (slice), +5.2 (top)
+     - 0
+     - 0; IR top grid 1.08%
+     - slice 6,413.2 um2, top's own 10,069.3 um2
+     - :doc:`slice_signoff`

@@ -226,3 +226,35 @@ cells.
 Without its spares the slice is smaller than release 1.2's. Its power rose by 0.14 mW, which the
 spares' leakage (0.26 uW) does not explain; the 69 spare flops are clocked every cycle and the tree
 reaches them, which is the likely part, not measured apart.
+
+Port bounds of release 1.3's budgets
+------------------------------------
+
+The ``[[timing.port]]`` entries of ``signoff/rob_slice.toml`` bound each input group's minimum
+input delay at release 1.3's budget: ``*`` at 1.9% of the period (16.2 ps, the ``arr_*`` budget of
+16 ps), and ``rst_n``, ``cmt_credit``, ``bist_start``, ``cmt_fwd_in_*``, ``ret_*_in``, ``scan_*``
+and ``test_mode`` at 0. Release 1.3 had left ``*`` at 7.0% (59.7 ps), ``cmt_credit`` at 5.9% and
+``bist_start`` at 3.0%. A named entry binds only where it is tighter than ``*``: a first version
+with ``*`` at 0 and ``arr_*`` at 1.9% failed ``sdc`` in each mode on
+``arr_valid[0]: [0.016, 0.4265] ns against the mean clock arrival at SS (min at most 0, ...)``, so
+``*`` carries the one budget above 0 and every other input group has its own entry.
+
+Release 1.3's layout, rebuilt by ``make signoff`` from an empty build on a clean clone of
+``338df51`` (the slice's per-layer GDS digest equal to ``runs/layout_digest/rob_slice.txt``), was
+checked with ``signoff run signoff/rob_slice.toml --only sdc``::
+
+    PASS  sdc          29 of 29 items passed, 809 s
+            pass input_delay/func: holds at 3 corners
+            pass input_delay/shift: holds at 3 corners
+            pass input_delay/bist: holds at 3 corners
+            pass unmatched: 0 tighter limits bind nothing (optional = true where only some variants have it)
+
+The ``signoff-slice`` step of the same ``make signoff`` ran the slice whole under ``--release`` at
+11 jobs (1,058 s): ``SIGNOFF PASS rob_slice: 30 passed``, ``sdc`` 29 of 29, ``goals`` 6 of 6,
+``record`` 18 of 18, its 16 recorded figures equal to those of ``runs/signoff.csv`` to their
+rounding.
+
+That ``make signoff`` (``SIGNOFF_JOBS=11 THREADS=8``, empty environment) had first been started on
+the first version of the bounds and was stopped in its ``signoff-slice`` step after building both
+layouts (slice to GDS 270 s, top 496 s). Started again on the same build at ``338df51``, it found
+the layout steps up to date and passed 20 of 20 steps in 4,289 s.
