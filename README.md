@@ -26,7 +26,10 @@ layout added and made the flow extract as sign-off does, release 1.1.1 added hol
 top's ECO stage, and release 1.1 changed the top's layout flow (`doc/release_notes.rst`). Each
 release is rebuilt from its commit alone: clone the repository, check out its commit, and run
 `make signoff` with an empty `build` folder. `runs/top_signoff.rst` records each release's clean
-build (sections Release 1.0 to Release 1.3).
+build (sections Release 1.0 to Release 1.3). Commits after release 1.3 change documents, records and
+the slice's sign-off port bounds, which now hold every slice input but `arr_*` at a minimum input
+delay of 0 (`runs/slice_signoff.rst`, Port bounds of release 1.3's budgets); the design and the
+layout are release 1.3's.
 
 ## Targets and results
 
@@ -152,7 +155,10 @@ verdict and time, and ends with each level's layout digest by layer (`make layou
 clean clone of `827a303`, with an empty build folder and an empty environment, it passed 19 of 19
 steps in 75 minutes with `SIGNOFF_JOBS=12 THREADS=8`, both sign-off runs with SIGNOFF PASS under
 the release bars (`runs/top_signoff.rst`, section Release 1.3); the layout digest was added after
-that commit and run on its GDS files (`runs/layout_digest/`).
+that commit and run on its GDS files (`runs/layout_digest/`). On a clean clone of `338df51`
+(`SIGNOFF_JOBS=11 THREADS=8`) it rebuilt both layouts with per-layer digests equal to those files
+and passed 20 of 20 steps, both sign-off runs with SIGNOFF PASS under the release bars
+(`runs/slice_signoff.rst`).
 Other targets: `make bench` (the testbench in Verilator; `tools/sim.mk` adds the same runs in the
 four-state simulator),
 `make model` (the protocol models; installs rumur), `make synth-slice synth-top`, `make slice-gds`,
